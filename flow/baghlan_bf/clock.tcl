@@ -69,10 +69,3 @@ set cts_rule_spacing 0.42
 set setup_margin 0.5
 # Hold is repaired 0.05 ns past zero, for the detours that detailed routing adds to short paths.
 set hold_margin 0.05
-
-# ECO on the routed database
-# The extracted parasitics are nominal, and sign-off's fast corner takes minimum RC, so hold keeps
-# a small margin there too.
-set eco_hold_margin 0.03
-set eco_slew_margin 5
-set eco_cap_margin 5
