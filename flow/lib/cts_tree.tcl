@@ -18,7 +18,6 @@ estimate_parasitics -placement
 # builder stops with CTS-0118 on the kit's inverter, which it can't find as a physical master.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_buffer $cts_leaf_buffer \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
     -apply_ndr none -dont_use_dummy_load -repair_clock_nets
