@@ -9,7 +9,8 @@ failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Every bench run named here passed at commit
 ed0d98a (runs, Bench and mutants), in the first full run (runs, First full
 run) and, with the bench as it stands, in the closing run (runs, Closing
-run), on the RTL and on both netlists.
+run) and in build A of the second closing run (runs, Second closing run), on
+the RTL and on both netlists.
 
 .. list-table::
    :header-rows: 1

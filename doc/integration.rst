@@ -8,11 +8,14 @@ of 2361.12 by 1591.38 um with ten SRAMs, signed off flat as one level,
 baghlan_bf. The chip carries two copies, one per polarization. Both copies
 are identical and need no instance-specific setting.
 
-The figures in these notes come from the first full run (run record "First
-full run, 2026-12-25"). That run did not pass sign-off. Its open items are
-listed in the README (section What is closed and what is open) and in
-signoff/pending, and the ones that matter at the chip level are named below
-where they apply.
+The figures in these notes come from the closing run, build A of the run
+record "Second closing run, 2026-12-25" (commit 77ee0ab). That build passed
+sign-off (SIGNOFF PASS, 29 checks passed). Of the project's own checks, only
+the utilization band of the floorplan check is open, with 55.0% on the final
+database against 52% within 3 points. It is listed in signoff/pending and in
+the README (section What is closed and what is open), and the README lists
+whatever else is still open. The items that matter at the chip level are
+named below where they apply.
 
 Clocks
 ------
@@ -56,9 +59,9 @@ The table gives the arrival at the registers' and SRAMs' clock pins, from the
 clock pin of the block (clk_half and clk_quarter from clk_core), as the late
 rise with the 5% late derate. The skew within each tree is in parentheses.
 The figures are from the project's check_clocks on the final database of the
-closing run (run record "Closing run, 2026-12-25"). The corners are slow
-(1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). The targets
-are 3.0 ns of insertion and 0.6 ns of skew.
+closing run (build A of the run record "Second closing run, 2026-12-25").
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C). The targets are 3.0 ns of insertion and 0.6 ns of skew.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +125,7 @@ Clock budget at the chip level
 Every port budget counts from the mean arrival of the interface's clock at
 the block's registers, not from the clock pin. The mean is taken over every
 register of the clock, each at the midpoint of its early and late arrival.
-The sign-off's clocks check of the first full run measured these means, from
+The sign-off's clocks check of the closing run measured these means, from
 the block's clock pins:
 
 .. list-table::
@@ -134,38 +137,38 @@ the block's clock pins:
      - fast (ns)
      - port registers off the mean, slow (ns)
    * - clk_core
-     - 2.280
-     - 1.494
-     - 1.052
-     - 0.066
+     - 2.319
+     - 1.520
+     - 1.071
+     - 0.141
    * - clk_half
-     - 2.262
-     - 1.466
-     - 1.027
-     - 0.018
+     - 2.338
+     - 1.513
+     - 1.060
+     - 0.017
    * - clk_quarter
-     - 2.382
-     - 1.545
-     - 1.084
-     - 0.020
+     - 2.502
+     - 1.625
+     - 1.142
+     - 0.015
    * - clk_reg
-     - 0.690
-     - 0.445
-     - 0.306
-     - 0.025
+     - 0.734
+     - 0.469
+     - 0.322
+     - 0.011
    * - test_clk, shift, all trees
-     - 2.357
-     - 1.525
-     - 1.058
-     - 1.356 (open, see Test mode)
+     - 2.393
+     - 1.554
+     - 1.082
+     - 0.252
 
 The budgets assume that the chip clocks each neighbor's registers at the same
 moment as the block's mean arrival. For clk_core this means that the chip's
 tree should reach the block's clk_core pin earlier than the channelizer's
 and the detection block's register clock pins by the block's mean insertion,
-2.280 ns at the slow corner. A clock tree tool can take this as the pin's
+2.319 ns at the slow corner. A clock tree tool can take this as the pin's
 internal latency. Because clk_half and clk_quarter reach their registers
-within 0.12 ns of clk_core's mean, one balance point serves all three clocks
+within 0.19 ns of clk_core's mean, one balance point serves all three clocks
 of a copy. Both copies and both neighbors must be balanced to the same
 point, because they all take div_sync on the same core edge.
 
@@ -177,7 +180,7 @@ hold, because the minimum input delay is zero. An output path from the block
 loses s of its outside share for setup and gains s for hold. For example, at
 s = 0.3 ns the channelizer's ant_data must arrive within 6.5 ns of its own
 clk_half edge and must not change within 0.3 ns of it. Note that the block's
-mean insertion falls from 2.280 ns at the slow corner to 1.052 ns at the fast
+mean insertion falls from 2.319 ns at the slow corner to 1.071 ns at the fast
 corner, so a chip tree balanced at one corner must scale in the same way, or
 the difference counts as skew at the other corners. The block's own clock
 uncertainty (3% of each period for setup, 0.05 ns for hold) is used inside
@@ -735,8 +738,8 @@ TopMetal1 pin of their rail. Straps at the same pitch but at other heights
 were not analysed.
 
 The limit is 3% of 1.2 V (36 mV) on each rail, from the chip's supply to any
-cell, and the levels' drops add. This is the block's share in the first full
-run, a static analysis at the workload's average power of 80.2 mW (typical
+cell, and the levels' drops add. This is the block's share in the closing
+run, a static analysis at the workload's average power of 80.9 mW (typical
 corner):
 
 .. list-table::
@@ -744,26 +747,26 @@ corner):
 
    * - rail
      - limit
-     - block, first full run
+     - block, closing run
      - left for the chip
    * - VDD
      - 36 mV (3%)
-     - 2.04 mV (0.17%)
-     - 33.96 mV (2.83%)
+     - 2.02 mV (0.17%)
+     - 33.98 mV (2.83%)
    * - VSS
      - 36 mV (3%)
-     - 1.62 mV (0.13%)
-     - 34.38 mV (2.87%)
+     - 1.59 mV (0.13%)
+     - 34.41 mV (2.87%)
 
-The worst points lie in band B, near (1613.5, 612.9) um on VDD and
-(1568.9, 608.2) um on VSS. Each copy draws about 67 mA at that power, so the
-two copies take 160 mW. Dynamic drop was not analysed.
+The worst points lie in band A, near (1568.9, 982.3) um on VDD and
+(1568.9, 979.4) um on VSS. Each copy draws about 67 mA at that power, so the
+two copies take 162 mW. Dynamic drop was not analysed.
 
 Where the chip's TopMetal2 straps or other TopMetal2 shapes are wider than
 5 um, they must keep 5 um to their neighbors where they run side by side for
 more than 50 um (the kit's TM2.bR). The block adds no TopMetal2 of its own to
 that check. The project's check_tm2 found no TopMetal2 shape in the GDS of the
-first full run.
+closing run.
 
 Keep-outs and halos
 -------------------
@@ -888,8 +891,8 @@ views must be built again from the database that is finally signed off.
      - flow/lib/views_sdc.tcl
      - OpenSTA, scan netlist, no unmatched object
 
-The GDS contains the kit's cell and SRAM layouts, and in the first full run
-it was DRC and LVS clean at sign-off. The netlist leaves out the fill cells
+The GDS contains the kit's cell and SRAM layouts, and in the closing run it
+was DRC and LVS clean at sign-off. The netlist leaves out the fill cells
 and keeps the antenna diodes, whose pins the SPEF names.
 
 Both SDC files stand alone. They source nothing, and every port delay is a
@@ -916,10 +919,9 @@ The views have these known limits:
 
 * The kit's extraction rules hold a single process corner, so the SPEF is
   nominal and the three Liberty models use nominal RC. The block's sign-off
-  scales the wire capacitance per corner instead (546 pF at slow, 488 pF
-  typical, 429 pF fast in the first full run), so timing on the nominal SPEF
-  sees about 12% less wire capacitance at the slow corner than the sign-off
-  did.
+  scales the wire capacitance per corner instead (548 pF at slow, 489 pF
+  typical, 430 pF fast in the closing run), so the sign-off's slow corner
+  sees 12% more wire capacitance than timing on the nominal SPEF does.
 * The Liberty models are of the functional mode only and carry no arcs for
   the ant_* and beam_* ports, nor for scan_en, test_clk and test_mode. The
   divided clocks start inside the block at the root multiplexers, and the

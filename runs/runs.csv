@@ -9,3 +9,6 @@ run,commit,stage reached,outline um,BEAMS,cells,cell area mm2,utilization %,clk_
 2026-12-25-shift-tree-balance,a63a67e,5_1 global route,2310 x 1540,96,59232,not recorded,not recorded,+0.044,0,+0.051 (shift fast after repair),0,not routed,shift-mode spread of the tree means 0.292/0.184/0.138 ns against 1.596/0.937/0.609
 2026-12-25-closing-attempt-1,e6680c3,6_final and sign-off stopped during DRC,2310 x 1540,96,60064,not recorded,not recorded,+0.318 (ECO slow session),0,-0.055 (shift slow),0,not finished,65 clock trunks open after the ECO's detailed route; hold and slew misses from unextracted ECO nets
 2026-12-25-closing-run,77213a9,6_final GDS and whole sign-off,2310 x 1540,96,60064,1.042 (routed),55.0,+0.219,0,+0.012,0,0,SIGNOFF FAIL on electrical only: slew on u_cal_table A_DIN[5] and [6] (0.626 and 0.599 ns against 0.595); LVS and DRC clean
+2026-12-25-second-closing-a,77ee0ab,6_final GDS and whole sign-off,2310 x 1540,96,60064,1.042 (routed),55.0,+0.219,0,+0.006,0,0,SIGNOFF PASS (29 checks) from one make on an empty build folder; project checks pass but check_floorplan's utilization band (55.0% against 52 within 3)
+2026-12-25-second-closing-b,426e3c5,6_final GDS; sign-off stopped during DRC,2310 x 1540,96,60064,1.026 (routed),54.5,+0.146,0,+0.025,0,not run,buf_8 clock leaves; electrical failed: u_transpose1 B_DOUT[21] 66.24 fF against 64 fF
+2026-12-25-second-closing-c,3cd4f17,6_final GDS and whole sign-off (stages to 5_2 from build B),2310 x 1540,96,60064,1.026 (routed),54.5,+0.146,0,+0.025,0,0,SIGNOFF PASS (29 checks); project check_clocks fails: clk_core skew 0.638 ns against 0.6 (u_transpose1 SRAM clock found no early tap); set aside
