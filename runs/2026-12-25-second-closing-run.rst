@@ -180,7 +180,12 @@ database. The first run, before build C's figures were recorded, ended
 runs/signoff.csv then held the first closing run's figures. It ran the kit's
 main DRC rules only (``the kit's extra rules were not run: this is a
 release of over 10,000 cells``). The second was stopped once build C was
-set aside. On build A: @A_RELEASE@
+set aside. On build A, with runs/signoff.csv recorded from it, the release
+run ended ``SIGNOFF PASS baghlan_bf: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`` after 18 minutes, with the same note on the extra
+rules. It passed with the utilization row in signoff/pending, which names a
+project check, not one of sign-off's. Release 1.0 is not declared while that
+row is open.
 
 Worst paths
 -----------

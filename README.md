@@ -11,51 +11,54 @@ one level, `baghlan_bf`, with ten kit SRAMs.
 
 ![Routed layout of the closing run, core 2310 x 1540 um](runs/routed_closing.png)
 
-The design has been through two whole runs this cycle, each started from an
-empty build folder. The closing run (commit 77213a9, run record "Closing
-run, 2026-12-25", which says how its ECO stages were built again after a
-first attempt) met setup and hold in both modes at every corner, clock and port
-skew, routing, LVS and the crossing checks, but the block is not signed off:
-sign-off's slew limit failed on two SRAM data inputs by 0.031 and 0.004 ns,
-and the project's floorplan check reads 55.0% utilization on the final
-database against 52% within 3 points. Both stand in signoff/pending with
-their causes. The RTL changed once after the freeze, for the launch rule of
-the divided clocks (see RTL freeze).
+The closing database is build A of the second closing run (commit 77ee0ab,
+run record "Second closing run, 2026-12-25"), made by one `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone.
+Sign-off gave SIGNOFF PASS (29 checks passed, frozen, rebuilt, levels, faults
+and record not applicable), and every project check passed but one: the
+final database reads 55.0% utilization against 52% within 3 points (52.9%
+placed). That row stands in signoff/pending, so the block is signed off by
+the sign-off command but does not meet every target of the project, and
+release 1.0 is not declared (see below). The flow at the head of main has
+the same content as at 77ee0ab. The RTL changed once after the freeze, for
+the launch rule of the divided clocks (see RTL freeze).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| image time at the beam port | at most 256 core cycles | 256.00 | closing run, signoff bench |
-| latency, last sample to last beam word | at most 900 core cycles | 782, the same in zero-delay simulation and silicon since the launch-rule change | closing run, signoff bench |
-| beams per image | at least 96 | 96 (BEAMS = 96) | closing run, signoff bench |
-| bench runs on RTL and on both netlists | all pass | 16 of 16 items, gate simulation 22 of 22 | closing run |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | closing run |
-| line and branch coverage | 90% | 99.7% and 98.9% | closing run |
-| equivalence, RTL against netlist, crossings, structure | pass | pass | closing run |
-| size | about 31,000 cells planned | 60,064 logic cells after synthesis (plan corrected) | closing run |
-| utilization | 52% at about 1.5:1 | 52.9% placed; 55.0% on the final database, 0.03 points over the band (open) | CI placement, closing run |
-| setup, every mode and corner | met | met; worst +0.219 ns (func, slow) | closing run |
-| hold, every mode and corner | met | met; worst +0.012 ns (fast corner, both modes) | closing run |
-| slew, capacitance and fanout | within Liberty | capacitance and fanout met; slew 0.626 ns against 0.595 ns on u_cal_table A_DIN[5], and A_DIN[6] (open) | closing run |
-| insertion delay from the port | at most 3.0 ns | 2.607 ns worst (clk_quarter, slow, functional); 2.669 ns in shift mode | closing run, check_clocks |
-| skew within a domain | at most 0.6 ns | 0.551 ns (clk_core, slow), others at most 0.157 ns | closing run, check_clocks |
-| skew at crossing registers | at most 0.6 ns | 0.259 ns worst (clk_quarter to clk_core, slow) | closing run, check_clocks |
-| spread of the four trees in shift mode | none set | 0.215 / 0.056 / 0.049 ns (slow / typical / fast) | closing run, check_clocks |
-| port skew | sign-off bar 1.2 ns in shift mode | met (0.252 ns) | closing run |
-| crossings between clk_core and the divided clocks | met, no multicycle | met in 6 sessions; worst hold +0.319 ns (clk_core to clk_quarter, fast); no multicycle path | closing run, crossing report |
-| routing, antennas, DRC | clean | router checker 0, antennas 0, DRC 0 with the kit's main and extra rules (density not checked) | closing run |
-| LVS | clean | pass, 12 of 12 items | closing run |
-| power, workload on the final netlist | none set | 80.9 mW (typical corner) | closing run |
-| static IR drop, fed at the chip's TopMetal2 crossings | 3% per rail | VDD 0.17%, VSS 0.13% | closing run |
-| TopMetal2 | none in the layout | 0 shapes, 0 violations of TM2.bR | closing run, check_tm2 |
-| global route overflow | none | 0 | closing run |
-| four-state reset, scan shift, divider phase | pass | pass; 8 chains, 6,430 flops, 3 lockup latches; divider phase at zero delay and with SDF at the slow and fast corners | closing run |
+| image time at the beam port | at most 256 core cycles | 256.00 | A, sign-off bench |
+| latency, last sample to last beam word | at most 900 core cycles | 782, the same in zero-delay simulation and silicon since the launch-rule change | A, sign-off bench |
+| beams per image | at least 96 | 96 (BEAMS = 96) | A, sign-off bench |
+| bench runs on RTL and on both netlists | all pass | 16 of 16 items, gate simulation 22 of 22 | A |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | A |
+| line and branch coverage | 90% | 99.7% and 98.9% | A |
+| equivalence, RTL against netlist, crossings, structure | pass | pass | A |
+| size | about 31,000 cells planned | 60,064 logic cells after synthesis (plan corrected) | A |
+| utilization | 52% at about 1.5:1 | 52.9% placed; 55.0% on the final database, 0.01 points over the project's band of 3 (open) | CI placement, A |
+| setup, every mode and corner | met | met; worst +0.219 ns (func, slow) | A |
+| hold, every mode and corner | met | met; worst +0.006 ns (fast corner, both modes) | A |
+| slew, capacitance and fanout | within Liberty | met; worst slew 0.547 ns against 0.595 ns, worst load 60.4 fF against 64 fF | A |
+| insertion delay from the port | at most 3.0 ns | 2.607 ns worst (clk_quarter, slow, functional); 2.669 ns in shift mode | A, check_clocks |
+| skew within a domain | at most 0.6 ns | 0.551 ns (clk_core, slow), others at most 0.157 ns | A, check_clocks |
+| skew at crossing registers | at most 0.6 ns | 0.259 ns worst (clk_quarter to clk_core, slow) | A, check_clocks |
+| spread of the four trees in shift mode | none set | 0.215 / 0.056 / 0.049 ns (slow / typical / fast) | A, check_clocks |
+| port skew | sign-off bar 1.2 ns in shift mode | met (0.252 ns) | A |
+| crossings between clk_core and the divided clocks | met, no multicycle | met in 6 sessions; worst hold +0.319 ns (clk_core to clk_quarter, fast); no multicycle path | A, crossing report |
+| routing, antennas, DRC | clean | router checker 0, antennas 0, DRC 0 with the kit's main and extra rules (density not checked) | A |
+| LVS | clean | pass, 12 of 12 items | A |
+| power, workload on the final netlist | none set | 80.9 mW (typical corner), 31.1 mW of it in the clock | A |
+| static IR drop, fed at the chip's TopMetal2 crossings | 3% per rail | VDD 0.17%, VSS 0.13% | A |
+| TopMetal2 | none in the layout | 0 shapes, 0 violations of TM2.bR | A, check_tm2 |
+| global route overflow | none | 0 | A |
+| four-state reset, scan shift, divider phase | pass | pass; 8 chains, 6,430 flops, 3 lockup latches; divider phase at zero delay and with SDF at the slow and fast corners | A |
+
+Run A is build A of the second closing run.
 
 The records behind these figures are in [runs/](runs/): the table of runs in
-runs/runs.csv, the closing run's sign-off figures in runs/signoff.csv, and the
-run records of the baseline, the shift-mode tree balance, the routed ECO and
-the closing run.
+runs/runs.csv, build A's sign-off figures in runs/signoff.csv, and the run
+records of the baseline, the shift-mode tree balance, the routed ECO, the
+first closing run and the second closing run.
 
 ## What is closed and what is open
 
@@ -65,21 +68,26 @@ the bench, constraints for both modes, the flow from RTL to GDS with a
 two-round ECO on the routed database, the hand-off views (`make views`), the
 hand-written pin order, and the project's own checks.
 
-Open, each with its row in signoff/pending:
+Open, with its row in signoff/pending:
 
-* Slew at u_cal_table's A_DIN[5] (0.626 ns) and A_DIN[6] (0.599 ns) against
-  0.595 ns at the slow corner. Each pin is driven by a placement buffer
-  (sg13g2_buf_1) over about 350 um of wire. The ECO's repair_design reads the
-  nominal extraction with a 5% margin, while sign-off's slow corner scales the
-  wire capacitance by 1.12, so the ECO saw both pins inside the limit.
-* Utilization of the final database, 55.0% against 52% within 3 points. The
-  output buffer's launch-rule change added 1% of cell area, and the repair
-  margins at placement and the ECO's buffers the rest.
+* Utilization of the final database, 55.0% against 52% within 3 points
+  (build A; 52.9% placed, which CI holds to the band). The cell area grows
+  0.075 mm2 after placement, 0.041 mm2 of it in the 901 clock leaf buffers,
+  which the tree builder makes buf_16. With buf_8 leaves (builds B and C) the
+  final database read 54.5%, but the clk_core tree's skew rose to 0.638 ns
+  against the specification's 0.6 ns, because one SRAM's clock pins found no
+  early tap and became the tree's latest sink. That flow was set aside.
 
-`signoff run --release` has not been run on the closing database, so
-release 1.0 is not declared. The crossing report, the divider-phase
-simulation and the views were built from the closing database; their
-excerpts are in the closing run's record.
+`signoff run signoff/baghlan_bf.toml --release` on build A's database gave
+SIGNOFF PASS (30 checks passed, record among them; the DRC of a release run
+takes the kit's main rules only). Release 1.0 is still not declared, because
+the utilization row above is open and a release leaves nothing open. The
+crossing report and the divider-phase simulation ran on build A's database
+in `make signoff`. `make views` built every view from it and read each back
+(LEF 160 pins and 223 shapes, each Liberty model 157 timing groups and 313
+arcs, the SDC's 168 and 162 object queries all matched, SPEF 72,623 of
+72,817 nets annotated, the rest without loads), and `make views-selftest`
+saw every read-back fail on its damaged view.
 
 Weaknesses found while testing, not yet mended:
 
@@ -98,7 +106,7 @@ Weaknesses found while testing, not yet mended:
   inside the block. Those interfaces must be timed flat (the integration
   notes, section Views).
 * Two sg13g2_buf_16 clock buffers of the clk_core divider branch drive no
-  load in the closing run (delaybuf_38_clk_core among them).
+  load in build A (delaybuf_38_clk_core among them).
 * Two mutants survive with written reasons: gridder queue_data and
   column_pass image_complete_channel_zero without reset, both read only
   behind their valid flags.
@@ -147,7 +155,9 @@ the pin order of flow/baghlan_bf/pin_order.txt, placement, clock trees
 balanced in both modes, global routing with hold repair, detailed routing with
 antenna repair and fill, two rounds of the hold, setup and electrical ECO on
 the extracted routed database, and the final database, netlist, SPEF and GDS.
-At eight threads the closing run took 117 minutes of stage time. `make
+At eight threads build A of the second closing run took 151 minutes of
+stage time, with a second build running beside it on the same machine (the
+first closing run, alone, 117). `make
 signoff` then runs `signoff run signoff/baghlan_bf.toml` (`SIGNOFF_FLAGS=--record`
 records its figures) and, whatever its verdict, the project's own checks
 (`make project-checks`), and fails if either failed:
