@@ -125,9 +125,9 @@ Flow
      - 0, -0.072 ns (3 SRAM read endpoints), +0.010 ns
    * - detailed route
      - 15,765 violations after the first pass, 0 at the end; 8 antenna
-       diodes
+       violations repaired, then 0
      - 15,554 violations after the first pass, 0 at the end; 9 antenna
-       diodes
+       violations repaired, then 0
    * - ECO round 1, cells new or resized by session (shift slow, typical,
        fast; func slow; func slow and fast; func fast)
      - 2, 0, 65, 13, 2, 0

@@ -107,6 +107,10 @@ Weaknesses found while testing, not yet mended:
   notes, section Views).
 * Two sg13g2_buf_16 clock buffers of the clk_core divider branch drive no
   load in build A (delaybuf_38_clk_core among them).
+* Hold at the fast corner is met by only 0.006 ns in both modes in build A
+  (u_gridder/cal_write_data[17] to u_cal_table A_DIN[17]). The ECO repairs
+  hold to 0.03 ns on the nominal extraction, and sign-off's fast corner,
+  with minimum RC, takes most of that margin.
 * Two mutants survive with written reasons: gridder queue_data and
   column_pass image_complete_channel_zero without reset, both read only
   behind their valid flags.
