@@ -5,6 +5,9 @@
 # hold more than 8 sinks.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# Leaf buffers drive at most 8 sinks within 60 um. The builder took buf_16 for all 901 of them
+# (0.041 mm2, 1.2 points of utilization); buf_8 halves that, at 0.06 ns more insertion delay.
+set cts_leaf_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 # Trunk buffers every 400 um. With the trunks on Metal4 and Metal5 a buf_16 stage costs about

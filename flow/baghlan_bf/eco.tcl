@@ -18,3 +18,10 @@ set eco_hold_margin 0.03
 # margin let it through. 15% covers that scale with room for the nets the route step moves.
 set eco_slew_margin 15
 set eco_cap_margin 15
+
+# Every SRAM output allows 0.064 pF in the kit's Liberty. repair_design adds no buffer on a net that
+# a macro drives, and the buf_8 leaves' run read u_transpose1 B_DOUT[21] at 66.2 fF at sign-off
+# (60.0 fF nominal in the ECO, over the margined 54.4 fF). A net over the margined limit gets this
+# buffer at its pin.
+set eco_macro_cap_limit 0.064
+set eco_macro_buffer sg13g2_buf_4

@@ -18,6 +18,7 @@ estimate_parasitics -placement
 # builder stops with CTS-0118 on the kit's inverter, which it can't find as a physical master.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_buffer $cts_leaf_buffer \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
     -apply_ndr none -dont_use_dummy_load -repair_clock_nets
@@ -308,11 +309,39 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
+# Register sinks of each tree, by root mux: the divider flops, which check_clocks leaves out of
+# every skew, and the SRAMs are not counted
+proc register_arrivals {} {
+    global block cts_divider_flops
+    set trees {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getName] in $cts_divider_flops} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {CLK GATE_N} || [$iterm getNet] eq "NULL"} continue
+            if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set arrival [get_property $pin arrival_max_rise]
+            set root [tree_root [$iterm getNet]]
+            if {$arrival eq "" || $root eq ""} continue
+            dict lappend trees $root $arrival
+        }
+    }
+    return $trees
+}
+
 # SRAM clocks early
 # An SRAM's read takes 5.8 ns of the 6.9 ns period at the slow corner, so its clock pins move to a
-# tap about cts_sram_advance ahead of their own arrival, but no earlier than the skew goal allows.
-set leaves [leaf_arrivals]
-lassign [tree_figures $leaves] trees latest upper
+# tap about cts_sram_advance ahead of their own arrival. No tap earlier than the skew goal before
+# the tree's latest register is taken: the closing run's window reached 0.6 ns before the latest
+# sink, and with buf_8 leaves a moved SRAM pin came out 0.638 ns ahead of the latest once routed. An
+# SRAM that finds no tap within cts_tap_reach looks again within cts_late_reach, since one left on
+# its own leaf can be the tree's latest sink.
+set registers [register_arrivals]
+set latest {}
+dict for {root arrivals} $registers {
+    dict set latest $root [tcl::mathfunc::max {*}$arrivals]
+}
 set taps [clock_taps]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -326,15 +355,37 @@ foreach inst [$block getInsts] {
     set first [lindex $clock_pins 0]
     set own [get_property [get_pins "[$inst getName]/[[$first getMTerm] getName]"] arrival_max_rise]
     set root [tree_root [$first getNet]]
-    set wanted [expr {max($own - $cts_sram_advance, [dict get $latest $root] - $cts_skew_goal + 0.05)}]
-    if {$own - $wanted < 0.1} {
+    set floor [expr {[dict get $latest $root] - $cts_skew_goal}]
+    set low [expr {max($own - $cts_sram_advance - 0.1, $floor)}]
+    set high [expr {$own - 0.1}]
+    if {$high < $low + 0.05} {
         puts [format "sram clock %s: %.3f ns, left in place" [$inst getName] $own]
         continue
     }
-    move_clock_pins $clock_pins $taps [expr {$wanted - 0.2}] [expr {$wanted - 0.02}] $cts_tap_reach \
-        "sram clock [$inst getName]"
+    if {![move_clock_pins $clock_pins $taps $low $high $cts_tap_reach "sram clock [$inst getName]"]} {
+        move_clock_pins $clock_pins $taps $low $high $cts_late_reach "sram clock [$inst getName]"
+    }
 }
 estimate_parasitics -placement
+
+# Spread of each tree at the placement estimate: registers, and registers with the SRAMs
+set sinks [register_arrivals]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
+        set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        dict lappend sinks [tree_root [$iterm getNet]] $arrival
+        puts [format "sram clock %s/%s at %.3f ns" [$inst getName] [[$iterm getMTerm] getName] $arrival]
+    }
+}
+foreach {label figures} [list registers [register_arrivals] "all sinks" $sinks] {
+    dict for {tree arrivals} $figures {
+        set sorted [lsort -real $arrivals]
+        puts [format "tree %s, %s: %d, %.3f to %.3f ns, spread %.3f ns" $tree $label [llength $sorted] \
+            [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    }
+}
 
 foreach clock {clk_core clk_half clk_quarter clk_reg} {
     puts [format "mean arrival %s %.3f ns" $clock [mean_clock_arrival $clock]]

@@ -93,6 +93,31 @@ for {set round 0} {$round < 3} {incr round} {
 # Slew, capacitance and fanout, after the hold buffers, which can drive long wires to SRAM pins
 if {$::env(ELECTRICAL)} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+    # Macro outputs
+    # repair_design counts a capacitance miss on a net that an SRAM output drives but adds no
+    # buffer there. Such a net gets a buffer at the pin, which the legalizer moves to the nearest
+    # row outside the halo, and the buffer then drives the wire.
+    set scene [lindex [sta::scenes] 0]
+    set tag [file rootname [file tail $::env(ECO_OUT)]]
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set cap [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e12}]
+            if {$cap <= $eco_macro_cap_limit * (1 - $eco_cap_margin / 100.0)} continue
+            lassign [$iterm getAvgXY] found x y
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $eco_macro_buffer -net [[$iterm getNet] getName] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_macro_out_${tag}_$buffered -net_name eco_macro_out_${tag}_$buffered
+            puts [format "%s: %.1f fF, buffered at its pin" [get_full_name $pin] [expr {$cap * 1e3}]]
+            incr buffered
+        }
+    }
+    puts "$label: $buffered macro outputs buffered"
 }
 
 # Only new and resized cells move: a routed cell that moved would leave its wires open.
