@@ -9,8 +9,9 @@ failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Every bench run named here passed at commit
 ed0d98a (runs, Bench and mutants), in the first full run (runs, First full
 run) and, with the bench as it stands, in the closing run (runs, Closing
-run) and in build A of the second closing run (runs, Second closing run), on
-the RTL and on both netlists.
+run), in build A of the second closing run (runs, Second closing run) and in
+build D of the third closing run (runs, Third closing run), on the RTL and on
+both netlists.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +137,8 @@ the RTL and on both netlists.
        shift hold at each corner on the extracted database. In the closing
        run (runs, Closing run) shift-mode setup and hold are met at every
        corner, and the crossing report's shift-mode hold between the trees
-       is at least +0.323 ns
+       is at least +0.323 ns (+0.271 ns in build D of the third closing run,
+       runs, Third closing run)
    * - R-13
      - After a short sample time or a reset, beam_first alone cannot tell the
        detection block which image is channel 0, and the tracker could swap

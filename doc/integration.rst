@@ -8,13 +8,13 @@ of 2361.12 by 1591.38 um with ten SRAMs, signed off flat as one level,
 baghlan_bf. The chip carries two copies, one per polarization. Both copies
 are identical and need no instance-specific setting.
 
-The figures in these notes come from the closing run, build A of the run
-record "Second closing run, 2026-12-25" (commit 77ee0ab). That build passed
-sign-off (SIGNOFF PASS, 29 checks passed). Of the project's own checks, only
-the utilization band of the floorplan check is open, with 55.0% on the final
-database against 52% within 3 points. It is listed in signoff/pending and in
-the README (section What is closed and what is open), and the README lists
-whatever else is still open. The items that matter at the chip level are
+The figures in these notes come from the closing run, build D of the run
+record "Third closing run, 2026-12-25" (commit 7d1d4a5). That build passed
+sign-off (SIGNOFF PASS, 29 checks passed), and every one of the project's
+own checks passed on it, the floorplan check's utilization band included
+(54.5% on the final database against 52% within 3 points). This is release
+1.0. The README (section What is closed and what is open) lists the
+weaknesses that are still known. The items that matter at the chip level are
 named below where they apply.
 
 Clocks
@@ -59,7 +59,7 @@ The table gives the arrival at the registers' and SRAMs' clock pins, from the
 clock pin of the block (clk_half and clk_quarter from clk_core), as the late
 rise with the 5% late derate. The skew within each tree is in parentheses.
 The figures are from the project's check_clocks on the final database of the
-closing run (build A of the run record "Second closing run, 2026-12-25").
+closing run (build D of the run record "Third closing run, 2026-12-25").
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). The targets are 3.0 ns of insertion and 0.6 ns of skew.
 
@@ -73,50 +73,50 @@ The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
      - fast (ns)
    * - clk_core
      - 6272
-     - 1.992 to 2.543 (0.551)
-     - 1.327 to 1.736 (0.409)
-     - 0.958 to 1.285 (0.327)
+     - 2.094 to 2.629 (0.535)
+     - 1.396 to 1.771 (0.374)
+     - 0.992 to 1.298 (0.305)
    * - clk_half
      - 52
-     - 2.294 to 2.452 (0.157)
-     - 1.481 to 1.607 (0.125)
-     - 1.036 to 1.142 (0.106)
+     - 2.296 to 2.453 (0.158)
+     - 1.482 to 1.608 (0.126)
+     - 1.037 to 1.143 (0.106)
    * - clk_quarter
      - 46
-     - 2.581 to 2.607 (0.026)
-     - 1.668 to 1.715 (0.046)
-     - 1.156 to 1.227 (0.072)
+     - 2.581 to 2.612 (0.031)
+     - 1.661 to 1.719 (0.058)
+     - 1.150 to 1.229 (0.080)
    * - clk_reg
      - 84
-     - 0.755 to 0.774 (0.019)
-     - 0.483 to 0.501 (0.018)
-     - 0.331 to 0.349 (0.018)
+     - 0.755 to 0.771 (0.016)
+     - 0.483 to 0.499 (0.016)
+     - 0.331 to 0.347 (0.016)
    * - test_clk, core tree (shift)
      - 6272
-     - 2.055 to 2.606 (0.551)
-     - 1.361 to 1.770 (0.409)
-     - 0.975 to 1.302 (0.327)
+     - 2.176 to 2.710 (0.535)
+     - 1.442 to 1.816 (0.374)
+     - 1.017 to 1.323 (0.305)
    * - test_clk, clk_half tree (shift)
      - 52
-     - 2.389 to 2.546 (0.157)
-     - 1.508 to 1.634 (0.125)
-     - 1.031 to 1.137 (0.106)
+     - 2.409 to 2.567 (0.158)
+     - 1.521 to 1.648 (0.126)
+     - 1.040 to 1.147 (0.106)
    * - test_clk, clk_quarter tree (shift)
      - 46
-     - 2.527 to 2.553 (0.026)
-     - 1.605 to 1.651 (0.046)
-     - 1.089 to 1.161 (0.072)
+     - 2.550 to 2.581 (0.031)
+     - 1.612 to 1.670 (0.058)
+     - 1.092 to 1.172 (0.080)
    * - test_clk, clk_reg tree (shift)
      - 84
-     - 2.651 to 2.669 (0.019)
-     - 1.663 to 1.681 (0.018)
-     - 1.129 to 1.147 (0.018)
+     - 2.670 to 2.687 (0.016)
+     - 1.675 to 1.691 (0.016)
+     - 1.137 to 1.154 (0.016)
 
 At the registers on either side of a crossing between clk_core and a divided
-clock the worst skew was 0.259 ns (clk_quarter to clk_core, slow corner). In
+clock the worst skew was 0.245 ns (clk_core to clk_half, slow corner). In
 shift mode delay buffers on the test_clk inputs of the clk_half, clk_quarter
 and clk_reg root multiplexers stand in for the bypassed dividers, and the
-four trees' mean arrivals lie within 0.215, 0.056 and 0.049 ns of each other
+four trees' mean arrivals lie within 0.179, 0.054 and 0.053 ns of each other
 at the slow, typical and fast corners.
 
 Clock budget at the chip level
@@ -137,38 +137,38 @@ the block's clock pins:
      - fast (ns)
      - port registers off the mean, slow (ns)
    * - clk_core
-     - 2.319
-     - 1.520
-     - 1.071
-     - 0.141
+     - 2.352
+     - 1.535
+     - 1.078
+     - 0.233
    * - clk_half
-     - 2.338
-     - 1.513
-     - 1.060
+     - 2.341
+     - 1.515
+     - 1.061
      - 0.017
    * - clk_quarter
-     - 2.502
-     - 1.625
-     - 1.142
-     - 0.015
+     - 2.503
+     - 1.624
+     - 1.141
+     - 0.017
    * - clk_reg
      - 0.734
      - 0.469
      - 0.322
      - 0.011
    * - test_clk, shift, all trees
-     - 2.393
-     - 1.554
-     - 1.082
-     - 0.252
+     - 2.446
+     - 1.579
+     - 1.095
+     - 0.316
 
 The budgets assume that the chip clocks each neighbor's registers at the same
 moment as the block's mean arrival. For clk_core this means that the chip's
 tree should reach the block's clk_core pin earlier than the channelizer's
 and the detection block's register clock pins by the block's mean insertion,
-2.319 ns at the slow corner. A clock tree tool can take this as the pin's
+2.352 ns at the slow corner. A clock tree tool can take this as the pin's
 internal latency. Because clk_half and clk_quarter reach their registers
-within 0.19 ns of clk_core's mean, one balance point serves all three clocks
+within 0.16 ns of clk_core's mean, one balance point serves all three clocks
 of a copy. Both copies and both neighbors must be balanced to the same
 point, because they all take div_sync on the same core edge.
 
@@ -180,7 +180,7 @@ hold, because the minimum input delay is zero. An output path from the block
 loses s of its outside share for setup and gains s for hold. For example, at
 s = 0.3 ns the channelizer's ant_data must arrive within 6.5 ns of its own
 clk_half edge and must not change within 0.3 ns of it. Note that the block's
-mean insertion falls from 2.319 ns at the slow corner to 1.071 ns at the fast
+mean insertion falls from 2.352 ns at the slow corner to 1.078 ns at the fast
 corner, so a chip tree balanced at one corner must scale in the same way, or
 the difference counts as skew at the other corners. The block's own clock
 uncertainty (3% of each period for setup, 0.05 ns for hold) is used inside
@@ -437,7 +437,7 @@ The shift mode is timed with scan_en free, so the shift paths and the capture
 paths between the trees are both checked at 25 MHz. In the closing run setup
 and hold were met at every corner in shift mode, and the port skew was within
 sign-off's 1.2 ns bar. The crossing report's worst shift-mode hold between
-the trees was +0.323 ns (half tree into the core tree, fast corner).
+the trees was +0.271 ns (half tree into the core tree, fast corner).
 
 The project's scan shift simulation (make check-scan-shift,
 checks/netlist/scan_shift.py) traces every chain in the final netlist and
@@ -739,7 +739,7 @@ were not analysed.
 
 The limit is 3% of 1.2 V (36 mV) on each rail, from the chip's supply to any
 cell, and the levels' drops add. This is the block's share in the closing
-run, a static analysis at the workload's average power of 80.9 mW (typical
+run, a static analysis at the workload's average power of 72.4 mW (typical
 corner):
 
 .. list-table::
@@ -751,16 +751,16 @@ corner):
      - left for the chip
    * - VDD
      - 36 mV (3%)
-     - 2.02 mV (0.17%)
-     - 33.98 mV (2.83%)
+     - 1.65 mV (0.14%)
+     - 34.35 mV (2.86%)
    * - VSS
      - 36 mV (3%)
-     - 1.59 mV (0.13%)
-     - 34.41 mV (2.87%)
+     - 1.51 mV (0.13%)
+     - 34.49 mV (2.87%)
 
 The worst points lie in band A, near (1568.9, 982.3) um on VDD and
-(1568.9, 979.4) um on VSS. Each copy draws about 67 mA at that power, so the
-two copies take 162 mW. Dynamic drop was not analysed.
+(1568.9, 979.4) um on VSS. Each copy draws about 60 mA at that power, so the
+two copies take 145 mW. Dynamic drop was not analysed.
 
 Where the chip's TopMetal2 straps or other TopMetal2 shapes are wider than
 5 um, they must keep 5 um to their neighbors where they run side by side for
@@ -919,7 +919,7 @@ The views have these known limits:
 
 * The kit's extraction rules hold a single process corner, so the SPEF is
   nominal and the three Liberty models use nominal RC. The block's sign-off
-  scales the wire capacitance per corner instead (548 pF at slow, 489 pF
+  scales the wire capacitance per corner instead (547 pF at slow, 489 pF
   typical, 430 pF fast in the closing run), so the sign-off's slow corner
   sees 12% more wire capacitance than timing on the nominal SPEF does.
 * The Liberty models are of the functional mode only and carry no arcs for

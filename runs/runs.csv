@@ -12,3 +12,5 @@ run,commit,stage reached,outline um,BEAMS,cells,cell area mm2,utilization %,clk_
 2026-12-25-second-closing-a,77ee0ab,6_final GDS and whole sign-off,2310 x 1540,96,60064,1.042 (routed),55.0,+0.219,0,+0.006,0,0,SIGNOFF PASS (29 checks) from one make on an empty build folder; project checks pass but check_floorplan's utilization band (55.0% against 52 within 3)
 2026-12-25-second-closing-b,426e3c5,6_final GDS; sign-off stopped during DRC,2310 x 1540,96,60064,1.026 (routed),54.5,+0.146,0,+0.025,0,not run,buf_8 clock leaves; electrical failed: u_transpose1 B_DOUT[21] 66.24 fF against 64 fF
 2026-12-25-second-closing-c,3cd4f17,6_final GDS and whole sign-off (stages to 5_2 from build B),2310 x 1540,96,60064,1.026 (routed),54.5,+0.146,0,+0.025,0,0,SIGNOFF PASS (29 checks); project check_clocks fails: clk_core skew 0.638 ns against 0.6 (u_transpose1 SRAM clock found no early tap); set aside
+2026-12-25-third-closing-trial,7d1d4a5,5_1 global route (build A's placement),2310 x 1540,96,60064,1.023 (global route),not recorded,+0.095,0,+0.051,0,not routed,buf_8 leaves and the SRAM tap window kept inside the skew goal; clk_core skew 0.500 ns at global route (A 0.572; C 0.672)
+2026-12-25-third-closing-d,7d1d4a5,6_final GDS and whole sign-off,2310 x 1540,96,60064,1.024 (routed),54.5,+0.317,0,+0.009,0,0,SIGNOFF PASS (29 checks) from one make on an empty build folder; every project check passes; clk_core skew 0.535 ns

@@ -2,16 +2,16 @@ name,figure,value
 baghlan_bf,bench_beams_per_image,96
 baghlan_bf,bench_image_cycles,256
 baghlan_bf,bench_latency_cycles,782
-baghlan_bf,cell_area_um2,1.04234e+06
+baghlan_bf,cell_area_um2,1.02443e+06
 baghlan_bf,core_area_um2,3.55421e+06
 baghlan_bf,die_area_um2,3.75744e+06
 baghlan_bf,excepted_endpoints,672
 baghlan_bf,exceptions,12
-baghlan_bf,hold_slack_ns,0.00649
+baghlan_bf,hold_slack_ns,0.009059
 baghlan_bf,max_delays_ns,6.944
 baghlan_bf,period_ns,6.944
-baghlan_bf,power_mw,80.9246
-baghlan_bf,setup_slack_ns,0.218552
+baghlan_bf,power_mw,72.4023
+baghlan_bf,setup_slack_ns,0.31664
 baghlan_bf,synth_cells,64600
 baghlan_bf,timed_endpoints,39754
-baghlan_bf,wire_length_um,3.26635e+06
+baghlan_bf,wire_length_um,3.26167e+06

@@ -11,54 +11,53 @@ one level, `baghlan_bf`, with ten kit SRAMs.
 
 ![Routed layout of the closing run, core 2310 x 1540 um](runs/routed_closing.png)
 
-The closing database is build A of the second closing run (commit 77ee0ab,
-run record "Second closing run, 2026-12-25"), made by one `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone.
-Sign-off gave SIGNOFF PASS (29 checks passed, frozen, rebuilt, levels, faults
-and record not applicable), and every project check passed but one: the
-final database reads 55.0% utilization against 52% within 3 points (52.9%
-placed). That row stands in signoff/pending, so the block is signed off by
-the sign-off command but does not meet every target of the project, and
-release 1.0 is not declared (see below). The flow at the head of main has
-the same content as at 77ee0ab. The RTL changed once after the freeze, for
-the launch rule of the divided clocks (see RTL freeze).
+Release 1.0 is the commit that adds this paragraph, tagged v1.0. Its RTL,
+constraints and flow are those of commit 7d1d4a5, and its closing database is
+build D of the third closing run (run record "Third closing run, 2026-12-25"),
+made by one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty
+build folder in a clean clone at 7d1d4a5. Sign-off gave SIGNOFF PASS (29
+checks passed; frozen, rebuilt, levels, faults and record not applicable),
+every project check passed, and `signoff run signoff/baghlan_bf.toml
+--release` on the same build gave SIGNOFF PASS. signoff/pending is empty.
+Commits after 7d1d4a5 change only records and documents. The RTL changed once
+after the freeze, for the launch rule of the divided clocks (see RTL freeze).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| image time at the beam port | at most 256 core cycles | 256.00 | A, sign-off bench |
-| latency, last sample to last beam word | at most 900 core cycles | 782, the same in zero-delay simulation and silicon since the launch-rule change | A, sign-off bench |
-| beams per image | at least 96 | 96 (BEAMS = 96) | A, sign-off bench |
-| bench runs on RTL and on both netlists | all pass | 16 of 16 items, gate simulation 22 of 22 | A |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | A |
-| line and branch coverage | 90% | 99.7% and 98.9% | A |
-| equivalence, RTL against netlist, crossings, structure | pass | pass | A |
-| size | about 31,000 cells planned | 60,064 logic cells after synthesis (plan corrected) | A |
-| utilization | 52% at about 1.5:1 | 52.9% placed; 55.0% on the final database, 0.01 points over the project's band of 3 (open) | CI placement, A |
-| setup, every mode and corner | met | met; worst +0.219 ns (func, slow) | A |
-| hold, every mode and corner | met | met; worst +0.006 ns (fast corner, both modes) | A |
-| slew, capacitance and fanout | within Liberty | met; worst slew 0.547 ns against 0.595 ns, worst load 60.4 fF against 64 fF | A |
-| insertion delay from the port | at most 3.0 ns | 2.607 ns worst (clk_quarter, slow, functional); 2.669 ns in shift mode | A, check_clocks |
-| skew within a domain | at most 0.6 ns | 0.551 ns (clk_core, slow), others at most 0.157 ns | A, check_clocks |
-| skew at crossing registers | at most 0.6 ns | 0.259 ns worst (clk_quarter to clk_core, slow) | A, check_clocks |
-| spread of the four trees in shift mode | none set | 0.215 / 0.056 / 0.049 ns (slow / typical / fast) | A, check_clocks |
-| port skew | sign-off bar 1.2 ns in shift mode | met (0.252 ns) | A |
-| crossings between clk_core and the divided clocks | met, no multicycle | met in 6 sessions; worst hold +0.319 ns (clk_core to clk_quarter, fast); no multicycle path | A, crossing report |
-| routing, antennas, DRC | clean | router checker 0, antennas 0, DRC 0 with the kit's main and extra rules (density not checked) | A |
-| LVS | clean | pass, 12 of 12 items | A |
-| power, workload on the final netlist | none set | 80.9 mW (typical corner), 31.1 mW of it in the clock | A |
-| static IR drop, fed at the chip's TopMetal2 crossings | 3% per rail | VDD 0.17%, VSS 0.13% | A |
-| TopMetal2 | none in the layout | 0 shapes, 0 violations of TM2.bR | A, check_tm2 |
-| global route overflow | none | 0 | A |
-| four-state reset, scan shift, divider phase | pass | pass; 8 chains, 6,430 flops, 3 lockup latches; divider phase at zero delay and with SDF at the slow and fast corners | A |
+| image time at the beam port | at most 256 core cycles | 256.00 | D, sign-off bench |
+| latency, last sample to last beam word | at most 900 core cycles | 782, the same on the RTL and on both netlists since the launch-rule change | D, sign-off bench |
+| beams per image | at least 96 | 96 (BEAMS = 96) | D, sign-off bench |
+| bench runs on RTL and on both netlists | all pass | 16 of 16 items, gate simulation 22 of 22 | D |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | D |
+| line and branch coverage | 90% | 99.7% and 98.9% | D |
+| equivalence, RTL against netlist, crossings, structure | pass | pass | D |
+| size | about 31,000 cells planned | 60,064 logic cells after synthesis (plan corrected) | D |
+| utilization | 52% at about 1.5:1 | 52.9% placed; 54.5% on the final database, within the project's band of 3 points | CI placement, D |
+| setup, every mode and corner | met | met; worst +0.317 ns (func, slow) | D |
+| hold, every mode and corner | met | met; worst +0.009 ns (fast corner, both modes) | D |
+| slew, capacitance and fanout | within Liberty | met; worst slew 0.551 ns against 0.595 ns, worst load 54.7 fF against 64 fF | D |
+| insertion delay from the port | at most 3.0 ns | 2.629 ns worst in the functional mode (clk_core, slow); 2.710 ns in shift mode | D, check_clocks |
+| skew within a domain | at most 0.6 ns | 0.535 ns (clk_core, slow), others at most 0.158 ns | D, check_clocks |
+| skew at crossing registers | at most 0.6 ns | 0.245 ns worst (clk_core to clk_half, slow) | D, check_clocks |
+| spread of the four trees in shift mode | none set | 0.179 / 0.054 / 0.053 ns (slow / typical / fast) | D, check_clocks |
+| port skew | sign-off bar 1.2 ns in shift mode | met (0.316 ns) | D |
+| crossings between clk_core and the divided clocks | met, no multicycle | met in 6 sessions; worst hold +0.271 ns (half tree to core tree, shift, fast); no multicycle path | D, crossing report |
+| routing, antennas, DRC | clean | router checker 0, antennas 0, DRC 0 with the kit's main and extra rules (density not checked) | D |
+| LVS | clean | pass, 12 of 12 items | D |
+| power, workload on the final netlist | none set | 72.4 mW (typical corner), 22.6 mW of it in the clock | D |
+| static IR drop, fed at the chip's TopMetal2 crossings | 3% per rail | VDD 0.14%, VSS 0.13% | D |
+| TopMetal2 | none in the layout | 0 shapes, 0 violations of TM2.bR | D, check_tm2 |
+| global route overflow | none | 0 | D |
+| four-state reset, scan shift, divider phase | pass | pass; 8 chains, 6,430 flops, 3 lockup latches; divider phase at zero delay and with SDF at the slow and fast corners | D |
 
-Run A is build A of the second closing run.
+Run D is build D of the third closing run.
 
 The records behind these figures are in [runs/](runs/): the table of runs in
-runs/runs.csv, build A's sign-off figures in runs/signoff.csv, and the run
+runs/runs.csv, build D's sign-off figures in runs/signoff.csv, and the run
 records of the baseline, the shift-mode tree balance, the routed ECO, the
-first closing run and the second closing run.
+first closing run and the second and third closing runs.
 
 ## What is closed and what is open
 
@@ -68,26 +67,23 @@ the bench, constraints for both modes, the flow from RTL to GDS with a
 two-round ECO on the routed database, the hand-off views (`make views`), the
 hand-written pin order, and the project's own checks.
 
-Open, with its row in signoff/pending:
+Nothing stands in signoff/pending. The last open row, utilization of the
+final database (55.0% in build A of the second closing run), closed in build
+D at 54.5%. Its clock leaf buffers are buf_8 in place of buf_16, and each
+SRAM's clock pins now move only to taps within the skew goal of the tree's
+latest register, which keeps clk_core's skew at 0.535 ns (the run record
+"Third closing run, 2026-12-25").
 
-* Utilization of the final database, 55.0% against 52% within 3 points
-  (build A; 52.9% placed, which CI holds to the band). The cell area grows
-  0.075 mm2 after placement, 0.041 mm2 of it in the 901 clock leaf buffers,
-  which the tree builder makes buf_16. With buf_8 leaves (builds B and C) the
-  final database read 54.5%, but the clk_core tree's skew rose to 0.638 ns
-  against the specification's 0.6 ns, because one SRAM's clock pins found no
-  early tap and became the tree's latest sink. That flow was set aside.
-
-`signoff run signoff/baghlan_bf.toml --release` on build A's database gave
-SIGNOFF PASS (30 checks passed, record among them; the DRC of a release run
-takes the kit's main rules only). Release 1.0 is still not declared, because
-the utilization row above is open and a release leaves nothing open. The
-crossing report and the divider-phase simulation ran on build A's database
-in `make signoff`. `make views` built every view from it and read each back
-(LEF 160 pins and 223 shapes, each Liberty model 157 timing groups and 313
-arcs, the SDC's 168 and 162 object queries all matched, SPEF 72,623 of
-72,817 nets annotated, the rest without loads), and `make views-selftest`
-saw every read-back fail on its damaged view.
+`signoff run signoff/baghlan_bf.toml --release` on build D's database, with
+runs/signoff.csv recorded from it, gave SIGNOFF PASS (30 checks passed, record
+among them) in 24 minutes. The DRC of a release run takes the kit's main rules
+only, since the block has over 10,000 cells, and the extra rules passed in
+build D's `make signoff`. The crossing report and the divider-phase simulation
+ran on build D's database in `make signoff`. `make views` built every view
+from it and read each back (LEF 160 pins and 223 shapes, each Liberty model
+157 timing groups and 313 arcs, the SDC's 168 and 162 object queries all
+matched, SPEF 72,714 of 72,909 nets annotated, the rest without loads), and
+`make views-selftest` saw every read-back fail on its damaged view.
 
 Weaknesses found while testing, not yet mended:
 
@@ -105,12 +101,18 @@ Weaknesses found while testing, not yet mended:
   scan_en, test_clk and test_mode ports, because the divided clocks start
   inside the block. Those interfaces must be timed flat (the integration
   notes, section Views).
-* Two sg13g2_buf_16 clock buffers of the clk_core divider branch drive no
-  load in build A (delaybuf_38_clk_core among them).
-* Hold at the fast corner is met by only 0.006 ns in both modes in build A
-  (u_gridder/cal_write_data[17] to u_cal_table A_DIN[17]). The ECO repairs
-  hold to 0.03 ns on the nominal extraction, and sign-off's fast corner,
-  with minimum RC, takes most of that margin.
+* Three sg13g2_buf_16 delay buffers of the clk_core tree drive no load in
+  build D (delaybuf_11_clk_core, delaybuf_42_clk_core and
+  u_image_bank0/delaybuf_22_clk_core). When an SRAM's clock pins move to
+  another tap, the tree stage removes the buffer that drove them but not the
+  chain ahead of it.
+* Hold at the fast corner is met by only 0.009 ns in both modes in build D
+  (u_image_store/bank_a_write_data[26] to u_image_bank1 A_DIN[26]). The ECO
+  repairs hold to 0.03 ns on the nominal extraction, and sign-off's fast
+  corner, with minimum RC, takes most of that margin.
+* The clk_core skew of 0.535 ns leaves 0.065 ns to the target, and
+  u_beam_table's clock pin found no tap in its window, so it stays on its own
+  leaf.
 * Two mutants survive with written reasons: gridder queue_data and
   column_pass image_complete_channel_zero without reset, both read only
   behind their valid flags.
@@ -159,9 +161,10 @@ the pin order of flow/baghlan_bf/pin_order.txt, placement, clock trees
 balanced in both modes, global routing with hold repair, detailed routing with
 antenna repair and fill, two rounds of the hold, setup and electrical ECO on
 the extracted routed database, and the final database, netlist, SPEF and GDS.
-At eight threads build A of the second closing run took 151 minutes of
-stage time, with a second build running beside it on the same machine (the
-first closing run, alone, 117). `make
+At eight threads build D of the third closing run took 84 minutes of stage
+time, and its whole `make signoff` 153 minutes, alone on this project's
+machine (build A of the second closing run, beside another build, 151
+minutes of stage time). `make
 signoff` then runs `signoff run signoff/baghlan_bf.toml` (`SIGNOFF_FLAGS=--record`
 records its figures) and, whatever its verdict, the project's own checks
 (`make project-checks`), and fails if either failed:
