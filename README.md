@@ -153,8 +153,8 @@ the RTL (`make bench`), the flow through detailed placement with its timing,
 floorplan and scan chain checks (`make ci-flow`), `signoff run --early` on the
 placed database (`make early`), and the self-tests of the project's layout and
 pin order checks (`make check-layout-selftest check-pins-selftest`). From a
-clean checkout with an empty HOME it took 14.3 minutes at four threads on this
-project's machine (commit 615b89f).
+clean checkout with an empty HOME it took 16.6 minutes at four threads on this
+project's machine (commit d865dbf).
 
 The whole design is built with `make final`: synthesis, scan, floorplan with
 the pin order of flow/baghlan_bf/pin_order.txt, placement, clock trees
