@@ -37,7 +37,8 @@ check passing. It took 153 minutes: 84 for the flow to GDS, 57 for sign-off
        utilization 54.5%
 
 The trial's tree and global-route databases are byte for byte those of
-build D (SHA-256 of 4_1_cts_tree.odb and 4_1_cts.odb equal), so the trial
+build D (SHA-256 of 4_1_cts_tree.odb, 4_1_cts.odb and 5_1_route_global.odb
+equal), so the trial
 judged exactly the trees that D routed.
 
 Cause and fix
