@@ -4,7 +4,11 @@ Baghlan-BF design review
 The plan was reviewed before design work began by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 reading of the plan later added the cases R-9 to R-13, and testing found
-R-14 and R-15. Each row gives the
+R-14 and R-15. Release 1.0's testing found R-16, and the change for it, the
+release 1.1 ECO, had the same review: a reviewer with only the specification
+and the change worked pulse spacings of 1 to 13 core cycles at each phase
+offset, bursts, resets and scan through it, in part by a scratch simulation
+of clock_reset alone, which gave R-17 to R-22. Each row gives the
 failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Every bench run named here passed at commit
 ed0d98a (runs, Bench and mutants), in the first full run (runs, First full
@@ -181,3 +185,73 @@ both netlists.
        register that a divided domain reads at each divided rising edge. It
        fails on the RTL before the fix in every functional run and passes in
        all 11 after it. bench_latency_cycles stays 782
+   * - R-16
+     - A second div_sync up to 11 core cycles after a phase-changing one. In
+       release 1.0 a pulse at edge 1 or 2 of the resynchronization left the
+       count running, and a disagreeing pulse at edges 3 to 11 took it back to
+       edge 3, so the datapath was released 10 or 11 edges after the second
+       pulse, in divider phase 1 or 2, and ant_ready reopened 2 or 4 core
+       cycles early.
+     - medium
+     - Release 1.1 (ECO on release 1.0's database): a pulse before the
+       divider load restarts the resynchronization, and so does a
+       disagreeing one after it. The release then always follows the pulse
+       that set the phase by 12 core cycles.
+     - bench run test=double_sync (19 pulse pairs at spacings 1 to 13, both
+       phase relations where the spacing allows), which fails on release
+       1.0's RTL and passes on release 1.1's; the double-pulse cases of the
+       divider-phase simulation
+   * - R-17
+     - In the first draft of the fix every pulse during a resynchronization
+       restarted it and the datapath was held only from edge 3 of the count.
+       Pulses 1 or 2 edges apart then kept the datapath running with the
+       tables quiet for as long as they came, and the divider was never
+       loaded.
+     - medium
+     - A pulse at edges 1 to 3 holds the datapath from the next edge, and a
+       held datapath stays held over a restart.
+     - the review's scratch simulation of clock_reset (pulse trains 1 and 2
+       edges apart). The bench cannot tell the hold edge at spacings 1 and 2,
+       because the ports are already closed then
+   * - R-18
+     - With the first draft, agreeing pulses 4 or 8 core cycles apart kept
+       the block in resynchronization for the whole train, with table
+       accesses waiting, where release 1.0 released after 12 cycles.
+     - medium
+     - After the divider load an agreeing pulse changes nothing.
+     - bench run test=double_sync, spacings 4 and 8: the release 12 cycles
+       after the first pulse and RESYNC_COUNT 1
+   * - R-19
+     - The draft's step table let a pulse at edge 12 start a new
+       resynchronization, which cannot happen, since the divider is in the
+       last pulse's phase by then.
+     - low
+     - The table says a pulse at edge 12 always agrees, and edge 13 is the
+       first that can start a new one.
+     - bench run test=double_sync, spacings 12 and 13
+   * - R-20
+     - A div_sync sampled in the first four core edges after rst_n rises is
+       lost, because the registers that take it are still in reset, and the
+       ports then stay closed. This holds in release 1.0 too.
+     - low
+     - The specification and the integration notes give the fifth edge as
+       the earliest. The RTL is unchanged.
+     - none; the bench sends its first pulse at least ten core cycles after
+       rst_n rises
+   * - R-21
+     - A resynchronization that ends in the cycle after rst_n is sampled low
+       releases the datapath and raises ports_open for one cycle before the
+       core reset asserts, and the divided release registers see their edge
+       and their reset together. This holds in release 1.0 too.
+     - low
+     - None in release 1.1, which changes only the restart. No transfer is
+       accepted in that cycle in the review's simulation.
+     - none; listed as a weakness
+   * - R-22
+     - After scan the registers of clock_reset can hold any count, and the
+       specification gave no way back to the functional mode. A loaded count
+       of 13 released the datapath in phase 2 in the review's simulation.
+     - low
+     - The specification asks for rst_n low across the fall of test_mode and
+       a div_sync after its release, as the integration notes already did.
+     - none

@@ -286,16 +286,24 @@ of the chip. It has half a core period (3.472 ns) from the mean clk_core
 arrival to reach each copy, and it must be sampled by both copies and both
 neighbors on the same core edge.
 
-The chip must send div_sync after every release of rst_n. Until the first
-pulse the block keeps ant_ready and beam_valid low, and STATUS bit 5
-(synchronized) reads 0. A later pulse that agrees with the block's phase
-changes nothing. A pulse that disagrees makes the block drop the images in
-flight and take the new phase. The datapath is held for 12 core cycles from
-the edge that sampled the pulse, the ports then reopen, and the antenna input
-discards samples until the next ant_first. Register accesses go on during
-this time, and table accesses wait. RESYNC_COUNT counts every pulse that
-changed the phase, the first one after a reset included, so the host clears
-the counters after start-up.
+The chip must send div_sync after every release of rst_n, no earlier than
+the fifth core edge after it. Until the first pulse the block keeps ant_ready
+and beam_valid low, and STATUS bit 5 (synchronized) reads 0. A later pulse
+that agrees with the block's phase changes nothing. A pulse that disagrees
+makes the block drop the images in flight and take the new phase. The
+datapath is held for 12 core cycles from the edge that sampled the pulse, the
+ports then reopen, and the antenna input discards samples until the next
+ant_first. Register accesses go on during this time, and table accesses
+wait. RESYNC_COUNT counts every pulse that started or restarted such a
+resynchronization, so the host clears the counters after start-up.
+
+Pulses may come at any spacing. From release 1.1 a pulse in the first three
+cycles of a resynchronization, or a disagreeing one later in it, starts the
+12 cycles again, so the block always comes out in the phase of the last
+pulse that set one. A chip that sends div_sync more often than every 4 core
+cycles keeps the block held, with table accesses waiting, until 12 cycles
+after the last pulse. Release 1.0 could come out of a resynchronization in
+the wrong phase when a second pulse followed the first within 12 cycles.
 
 Resets
 ------

@@ -285,7 +285,7 @@ writes. Fields not listed read as zero.
    * - 0x007
      - RESYNC_COUNT
      - read
-     - div_sync pulses that changed the phase
+     - div_sync pulses that started or restarted a resynchronization
    * - 0x008
      - SAMPLE_TIME
      - read, write
@@ -302,9 +302,10 @@ writes. Fields not listed read as zero.
 
 The counters are 32 bits and wrap. CONTROL bit 2 clears all four counters
 but not time_saturated, and each bit of a CONTROL write takes effect, so one
-write can request both swaps. RESYNC_COUNT counts every phase-changing
-div_sync, the first one after a reset included, so the host clears the
-counters after start-up. CONFIG reads back bits [11:0] as written, and writes
+write can request both swaps. RESYNC_COUNT counts every div_sync that
+starts or restarts a resynchronization. The first one after a reset counts
+when it disagrees with the reset phase, so the host clears the counters after
+start-up. CONFIG reads back bits [11:0] as written, and writes
 to read-only registers are ignored. STATUS bit 5 is high while the ports are
 open, that is after a div_sync and outside a resynchronization. A write of
 SAMPLE_TIME sets n, so that after a reset the host can resume tracking where

@@ -529,20 +529,70 @@ exactly. It is set to 3 by every edge that samples div_sync high and counts
 like the divider otherwise.
 
 * When a div_sync agrees with the divider (the divider's phase equals the
-  reference phase), nothing happens.
-* When it does not, the block starts a resynchronization. The tables are
-  quieted, the datapath is reset, the divider is loaded from the reference
-  phase while the datapath is held, and the datapath is released once the
-  new phase has run for one full clk_quarter period. A shortened divided
-  period therefore only reaches registers that are held in reset. The ports
-  reopen once the block has cleared in the new phase, and the antenna input
-  then waits for ant_first.
+  reference phase) and no resynchronization is running, nothing happens.
+* When it does not agree, the block starts a resynchronization. The tables
+  are quieted, the datapath is reset, the divider is loaded from the
+  reference phase while the datapath is held, and the datapath is released
+  once the new phase has run for two full clk_quarter periods. A shortened
+  divided period therefore only reaches registers that are held in reset.
+  The ports reopen once the block has cleared in the new phase, and the
+  antenna input then waits for ant_first.
+* A div_sync that is sampled while a resynchronization runs restarts it if
+  it comes before the divider load (edges 1 to 3 below), whatever its
+  phase, because the divider still runs in the old phase then. After the
+  load the divider follows the last phase-setting pulse, so a pulse that
+  agrees with it changes nothing and one that disagrees restarts the
+  resynchronization. A restart holds the datapath from the next edge, or
+  keeps it held, and the divider is loaded again from the reference phase
+  that the new pulse set.
 
 The divider's phase is therefore that of the neighbors from the first
-divided edge after the datapath release, and the rule holds for the pulse
-that started the resynchronization from then on. After a reset the ports stay
-closed until a div_sync has been taken, and the integration notes ask the
-chip to send div_sync after every release of rst_n.
+divided edge after the datapath release, and the release always follows the
+pulse that set the phase by the same 12 core cycles, so the datapath starts
+in the same divider phase whatever the spacing of the pulses. After a reset
+the ports stay closed until a div_sync has been taken, and the integration
+notes ask the chip to send div_sync after every release of rst_n.
+
+The steps of a resynchronization, counted in core edges from the edge that
+samples the pulse that started or last restarted it (edge 0), and what a
+further div_sync does when it is sampled at each of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+     - a div_sync sampled at this edge
+   * - 1 and 2
+     - tables quiet; the datapath runs, unless a restart holds it
+     - restarts the count and holds the datapath from the next edge
+   * - 3
+     - datapath reset asserted
+     - restarts the count, the datapath stays held, and the load at edge 4
+       already uses the reference phase that this pulse set
+   * - 4
+     - divider loaded from the reference phase
+     - an agreeing pulse changes nothing; a disagreeing one restarts the
+       count and the datapath stays held
+   * - 5 to 11
+     - datapath held while the new phase runs
+     - as at edge 4
+   * - 12
+     - core datapath released and tables enabled; the divided domains leave
+       reset at their next own edge
+     - none can disagree here, since the divider is in the phase of the
+       last pulse, so it changes nothing
+
+From edge 13 the block is outside the resynchronization, and a disagreeing
+pulse starts a new one. Pulses closer than 4 core cycles keep restarting the
+count, so the block stays held, with the tables quiet, until 12 cycles after
+the last of them. A train of agreeing pulses 4 or 8 cycles apart changes
+nothing once the divider is loaded.
+
+Release 1.0 did not restart the count. A pulse sampled at edge 1 or 2 left
+it running, and a disagreeing pulse at edges 3 to 11 took it back to edge 3,
+so a second pulse could release the datapath 10 or 11 edges after it, in
+divider phase 1 or 2 (see the design review, R-16).
 
 Paths between clk_core and the divided clocks are timed at one core period in
 both directions, with no multicycle paths. Every signal that crosses is
@@ -629,7 +679,12 @@ Minimum lengths:
   datapath is reset at the third and the divider loaded at the fourth, and
   eight more cycles give two full clk_quarter periods in the new phase. The
   core datapath is released at the twelfth edge and the divided domains at
-  their next own edge.
+  their next own edge. A restart moves the release to 12 core cycles after
+  the restarting pulse, and the datapath is held from the second or third
+  edge after the first pulse of a burst.
+* div_sync must not be sampled before the fifth clk_core edge after rst_n
+  rises. Until then the registers that take it are still in reset, so an
+  earlier pulse is lost. The bench waits at least ten core cycles.
 
 No port accepts a transfer while the logic behind it is in reset. ant_ready
 and beam_valid are low, and reg_ack does not rise.
@@ -679,6 +734,11 @@ domain. Each register then changes only after a rising edge of test_clk, and
 a reset pin acts at once, without a clock, because its synchronizer is
 bypassed. The register port keeps working, since both sides of its handshake
 run on test_clk.
+
+A scan load leaves the registers of clock_reset in any state, a
+resynchronization count among them. To return to the functional mode, rst_n
+must be held low while test_mode falls and for its functional minimum
+afterwards, and a div_sync must follow its release.
 
 Floorplan
 ---------

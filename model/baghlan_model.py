@@ -37,6 +37,14 @@ REGISTER_RESET = 2
 BOTH_RESETS = 3
 PHASE_CHANGE = 4
 PHASE_AGREE = 5
+PULSE_PAIR = 6
+
+# A resynchronization runs from the edge that samples the pulse that started or last restarted it
+# (edge 0) to the datapath release at edge 12, and loads the divider at edge 4. A pulse sampled at
+# edges 1 to 3 restarts it whatever its phase, one at edges 4 to 11 only if it disagrees, and at
+# edge 12 none can disagree. From edge 13 a disagreeing pulse starts a new one.
+RESYNC_LOAD_EDGE = 4
+PAIR_SPACING_LIMIT = 15
 
 # beams.hex entries
 CUT_MARKER = 1 << 34
@@ -130,6 +138,49 @@ def beam_address(table_set, beam, half):
 
 def data_entry(word, first, sample_start):
     return int(sample_start) << 33 | int(first) << 32 | word
+
+
+# Pulse pairs
+
+def pair_agrees(first_phase, spacing):
+    """Whether the second div_sync of a pulse pair agrees with the divider's phase.
+
+    The first pulse changes the phase and is sampled by the edge that follows divider phase
+    first_phase, the second by the edge spacing core cycles later. A pulse agrees when the
+    divider's phase after the edge that samples it is 3, the reference phase that the pulse sets.
+    Until the load at edge 4 the divider keeps its old phase, and from the load on it follows the
+    reference phase of the first pulse, so from a spacing of 4 on only spacings of 4, 8 and 12
+    agree, whatever first_phase is.
+    """
+    if first_phase not in (0, 1, 3):
+        raise ValueError("a first pulse after divider phase %d does not change the phase" % first_phase)
+    if not 1 <= spacing <= PAIR_SPACING_LIMIT:
+        raise ValueError("pulse spacing %d is outside 1 to %d" % (spacing, PAIR_SPACING_LIMIT))
+    if spacing < RESYNC_LOAD_EDGE:
+        divider = (first_phase + spacing + 1) % 4
+    else:
+        divider = (3 + spacing) % 4
+    return divider == 3
+
+
+def pair_fields(first_phase, spacing, agrees):
+    """Bits [31:4] of the event word of a pulse pair."""
+    return (spacing & 15) << 4 | (first_phase & 3) << 8 | int(agrees) << 12
+
+
+def unpack_pair_fields(word):
+    """first_phase, spacing and agrees from the event word of a pulse pair."""
+    return (word >> 8) & 3, (word >> 4) & 15, bool(word >> 12 & 1)
+
+
+def pair_resync_pulses(spacing, agrees):
+    """How many pulses of a pair RESYNC_COUNT counts. The first starts a resynchronization. The
+    second restarts it when sampled before the divider load, whatever its phase, and after the load
+    it counts only if it disagrees, restarting the resynchronization up to edge 11 and starting a
+    new one from edge 13."""
+    if spacing < RESYNC_LOAD_EDGE or not agrees:
+        return 2
+    return 1
 
 
 # Gridding
@@ -633,20 +684,30 @@ class BaghlanModel:
             self.window_start = self.accepted
         return len(self.entries)
 
-    def event(self, kind):
+    def event(self, kind, fields=0):
+        """An event of the given kind; fields holds bits [31:4] of the event word, for a pulse pair."""
+        pulses = 1
+        if kind == PULSE_PAIR:
+            first_phase, spacing, agrees = unpack_pair_fields(fields)
+            if agrees != pair_agrees(first_phase, spacing):
+                raise ValueError("a second pulse %d core cycles after a first one at divider phase %d %s"
+                                 % (spacing, first_phase, "changes the phase" if agrees else "agrees"))
+            pulses = pair_resync_pulses(spacing, agrees)
         if kind in (CORE_RESET, BOTH_RESETS):
             self.entries.append(CUT_MARKER)
             self._core_reset()
-        elif kind == PHASE_CHANGE:
+        elif kind in (PHASE_CHANGE, PULSE_PAIR):
             if self._unsettled("start") or self._unsettled("complete"):
                 self._refuse("resynchronization while the gridder may still start or finish an image")
             if self._tracker_in_flight("time", "beam", "saturated"):
                 self._refuse("resynchronization while the tracker may still change")
             if self.current is not None and self.current.missing_first:
                 self._refuse("resynchronization during an image without ant_first")
+            # The bench sends nothing between the two pulses of a pair, so a pair cuts the traffic
+            # once, also where its second pulse starts a new resynchronization
             self.entries.append(CUT_MARKER)
             if self.resync_count is not None:
-                self.resync_count += 1
+                self.resync_count += pulses
             self._datapath_reset()
         elif kind not in (REGISTER_RESET, PHASE_AGREE):
             raise ValueError("unknown event kind %d" % kind)
@@ -686,7 +747,7 @@ def run_stimulus(words, beams=128):
             if model.drain() != word & 0xFFFFFFFF:
                 mismatches.append((position, None, word & 0xFFFFFFFF, len(model.entries)))
         elif op == 0x5:
-            model.event(word & 15)
+            model.event(word & 15, word & 0xFFFFFFF0)
         elif op == 0xF:
             model.end()
             break

@@ -464,6 +464,122 @@ class FramingTest(unittest.TestCase):
             empty.sample(0, True)
 
 
+class PulsePairTest(unittest.TestCase):
+    def pair(self, block, first_phase, spacing, agrees=None):
+        if agrees is None:
+            agrees = model.pair_agrees(first_phase, spacing)
+        block.event(model.PULSE_PAIR, model.pair_fields(first_phase, spacing, agrees))
+
+    def test_agreement(self):
+        # Up to spacing 3 the divider keeps its old phase, from 4 on it follows the first pulse
+        for spacing, agreeing_phase in ((1, 1), (2, 0), (3, 3)):
+            for first_phase in (0, 1, 3):
+                self.assertEqual(model.pair_agrees(first_phase, spacing), first_phase == agreeing_phase,
+                                 (first_phase, spacing))
+        for spacing in range(4, 16):
+            for first_phase in (0, 1, 3):
+                self.assertEqual(model.pair_agrees(first_phase, spacing), spacing % 4 == 0, (first_phase, spacing))
+        for first_phase, spacing in ((2, 1), (0, 0), (0, 16)):
+            with self.assertRaises(ValueError):
+                model.pair_agrees(first_phase, spacing)
+
+    def test_fields(self):
+        for first_phase in (0, 1, 3):
+            for spacing in range(1, 16):
+                for agrees in (False, True):
+                    fields = model.pair_fields(first_phase, spacing, agrees)
+                    self.assertEqual(fields & 15, 0)
+                    self.assertEqual(model.unpack_pair_fields(fields | model.PULSE_PAIR),
+                                     (first_phase, spacing, agrees))
+
+    def test_resync_count(self):
+        # A second pulse at edges 1 to 3 restarts and counts whatever its phase. After the load only
+        # a disagreeing one counts, restarting up to edge 11 and starting anew at 13; the agreeing
+        # ones at 4, 8 and 12 change nothing.
+        block = fresh_model()
+        block.write(CONTROL, 4)
+        expected = 0
+        for spacing in range(1, 14):
+            for first_phase in (0, 1, 3):
+                self.pair(block, first_phase, spacing)
+                expected += 1 if spacing in (4, 8, 12) else 2
+                self.assertEqual(block.read(model.RESYNC_COUNT), expected, (first_phase, spacing))
+        self.assertEqual(block.entries.count(CUT_MARKER), 39)
+        for first_phase, spacing, pulses in ((1, 1, 2), (0, 2, 2), (3, 3, 2), (0, 4, 1), (0, 5, 2),
+                                             (1, 8, 1), (3, 11, 2), (0, 12, 1), (1, 13, 2)):
+            self.assertEqual(model.pair_resync_pulses(spacing, model.pair_agrees(first_phase, spacing)), pulses,
+                             (first_phase, spacing))
+
+    def test_wrong_relation_is_refused(self):
+        block = fresh_model()
+        for first_phase, spacing in ((0, 1), (1, 1), (3, 3), (0, 4), (1, 5), (3, 12), (0, 13)):
+            with self.assertRaises(ValueError):
+                self.pair(block, first_phase, spacing, not model.pair_agrees(first_phase, spacing))
+        with self.assertRaises(ValueError):
+            block.event(model.PULSE_PAIR, model.pair_fields(2, 3, False))
+        self.assertEqual(block.entries, [])
+
+    def test_pair_resets_the_datapath_once(self):
+        block = fresh_model()
+        block.write(CONTROL, 4)
+        block.write(CONFIG, 0x380)
+        send_image(block, first=True)
+        send_image(block, first=True)
+        block.drain()
+        send_image(block)
+        send_image(block, 40)
+        self.pair(block, 3, 13)
+        self.assertEqual(block.entries.count(CUT_MARKER), 1)
+        self.assertEqual(block.entries[-1], CUT_MARKER)
+        self.assertEqual([block.read(address) for address in (CONFIG, SAMPLE_TIME, IMAGE_COUNT, model.RESYNC_COUNT)],
+                         [0x380, 1, 3, 2])
+        send_image(block, 10)
+        send_image(block, first=True)
+        self.assertEqual(block.discarded, 10)
+        self.assertEqual(block.images[-1].time, 2)
+
+    def test_pair_is_refused_where_a_phase_change_is(self):
+        block = fresh_model()
+        send_image(block, first=True)
+        send_image(block, 3)
+        with self.assertRaises(AmbiguousStimulus):
+            self.pair(block, 0, 5)
+
+    def test_replay_passes_the_fields(self):
+        base = fresh_model()
+        words = [0x2 << 44 | CONTROL << 32 | 4]
+        for first_phase, spacing in ((1, 1), (0, 12), (3, 13)):
+            fields = model.pair_fields(first_phase, spacing, model.pair_agrees(first_phase, spacing))
+            words.append(0x5 << 44 | fields | model.PULSE_PAIR)
+        words += [0x3 << 44 | model.RESYNC_COUNT << 32 | 5, 0xF << 44]
+        with mock.patch.object(model, "BaghlanModel", lambda beams, strict: base):
+            block, mismatches = model.run_stimulus(words)
+        self.assertEqual(mismatches, [])
+        self.assertEqual(block.entries.count(CUT_MARKER), 3)
+
+    def test_double_sync_covers_every_spacing(self):
+        case = generate_cases.case_double_sync(generate_cases.DEFAULT_BEAMS)
+        pairs = []
+        for position, word in enumerate(case.words):
+            if word >> 44 == 0x5 and word & 15 == model.PULSE_PAIR:
+                pairs.append(model.unpack_pair_fields(word))
+                # RESYNC_COUNT, cleared ahead of the pair, is read back before the next samples
+                following = case.words[position + 1]
+                self.assertEqual((following >> 44, following >> 32 & 0xFFF), (0x3, model.RESYNC_COUNT))
+                _, spacing, agrees = pairs[-1]
+                self.assertEqual(following & 0xFFFFFFFF, model.pair_resync_pulses(spacing, agrees))
+                earlier = case.words[:position]
+                clear = max(i for i, w in enumerate(earlier) if w == 0x2 << 44 | CONTROL << 32 | 4)
+                self.assertFalse(any(w >> 44 == 0x5 for w in earlier[clear:]))
+        self.assertEqual(sorted({spacing for _, spacing, _ in pairs}), list(range(1, 14)))
+        for spacing in range(1, 14):
+            relations = {agrees for _, pair_spacing, agrees in pairs if pair_spacing == spacing}
+            self.assertEqual(relations, {False, True} if spacing < 4 else {spacing % 4 == 0}, spacing)
+        for spacing in (1, 2, 3):
+            self.assertEqual(sorted(first for first, pair_spacing, _ in pairs if pair_spacing == spacing), [0, 1, 3])
+        self.assertEqual({first for first, spacing, _ in pairs if spacing >= 4}, {0, 1, 3})
+
+
 class CaseFilesTest(unittest.TestCase):
     def test_regeneration_is_identical(self):
         with tempfile.TemporaryDirectory() as folder:
@@ -493,10 +609,10 @@ class CaseFilesTest(unittest.TestCase):
             self.assertEqual(mismatches, [], name)
             self.assertEqual(block.entries, model.read_hex(os.path.join(folder, "beams.hex")), name)
 
-            # after a reset or a phase change the next sample carries ant_first
+            # after a reset, a phase change or a pulse pair the next sample carries ant_first
             waiting = False
             for word in words:
-                if word >> 44 == 0x5 and word & 15 in (1, 3, 4):
+                if word >> 44 == 0x5 and word & 15 in (1, 3, 4, 6):
                     waiting = True
                 elif word >> 44 == 0x1 and waiting:
                     self.assertEqual(word >> 16 & 1, 1, name)
