@@ -191,14 +191,22 @@ MACRO_NAMES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist R
 GDS_INPUTS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_NAMES),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 LEF_INPUTS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACRO_NAMES),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 
-$(B)/6_final.gds: $(B)/6_final.odb
+# $(call stream_gds,FOLDER) streams FOLDER/6_final.def to FOLDER/6_final.gds
+define stream_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-		--output $(B)/klayout.lyt --lef-files $(LEF_INPUTS) --reference-dir $(B) \
-		--map-files $(PLATFORM_DIR)/sg13g2.map > $(B)/6_final.gds.log 2>&1
-	$(call run,6_final.stream,env GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-		klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def -rd "in_files=$(GDS_INPUTS)" \
-		-rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt \
-		-rm $(FLOW_HOME)/util/def2stream.py)
+		--output $(1)/klayout.lyt --lef-files $(LEF_INPUTS) --reference-dir $(1) \
+		--map-files $(PLATFORM_DIR)/sg13g2.map > $(1)/6_final.gds.log 2>&1
+	@echo "$(DESIGN): 6_final.stream in $(1)"
+	@SECONDS=0; env GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+		klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/6_final.def -rd "in_files=$(GDS_INPUTS)" \
+		-rd seal_file= -rd layer_map= -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt \
+		-rm $(FLOW_HOME)/util/def2stream.py > $(1)/6_final.stream.log 2>&1 || \
+		{ tail -30 $(1)/6_final.stream.log; echo "$(DESIGN): 6_final.stream failed, see $(1)/6_final.stream.log"; exit 1; }; \
+		echo "6_final.stream $$SECONDS s" >> $(1)/runtimes.log
+endef
+
+$(B)/6_final.gds: $(B)/6_final.odb
+	$(call stream_gds,$(B))
 
 # Timing of a placed stage at the slow corner, in both modes
 $(B)/%.timing.key: $(B)/%.odb $(LIB_DIR)/report.tcl $(SDC) constraints/shift.sdc $(SETUP) FORCE
@@ -233,6 +241,7 @@ power-sources: $(B)/2_2_floorplan.odb
 # The project's own checks
 # Layout, clock and crossing checks read the final database, SPEF and GDS; the netlist simulations
 # read 6_final.v. Each has a self-test that feeds it a damaged input.
+include flow/baghlan_bf/resync.mk
 include checks/layout.mk
 include checks/pins.mk
 include checks/netlist.mk
@@ -245,12 +254,22 @@ project-checks: check-layout check-netlist
 check-selftest: check-layout-selftest check-pins-selftest check-netlist-selftest
 
 # Whole sign-off, then the project's own checks
-# The checks run whatever the verdict, and make fails if either did. SIGNOFF_FLAGS=--record
-# records the figures in runs/signoff.csv.
-signoff: $(B)/6_final.odb $(B)/6_final.gds
+# Release 1.0's database is built first, then the release 1.1 ECO on it. Both configurations are
+# signed off side by side, and the project's checks run on both databases whatever the verdicts.
+# make fails if any of them failed. SIGNOFF_FLAGS=--record records the figures in runs/signoff.csv.
+signoff: $(B)/6_final.odb $(B)/6_final.gds $(E)/6_final.odb $(E)/6_final.gds
+	$(MAKE) -j2 signoff-release-1.0 eco-signoff
+	$(MAKE) -k -j3 project-checks; echo $$? > $(BUILD)/signoff/project-checks.status
+	$(MAKE) -k eco-checks; echo $$? > $(BUILD)/signoff/eco-checks.status
+	@for run in $(DESIGN) $(ECO) project-checks eco-checks; do \
+		echo "$$run: exit $$(cat $(BUILD)/signoff/$$run.status)"; done
+	@exit $$(cat $(BUILD)/signoff/$(DESIGN).status $(BUILD)/signoff/$(ECO).status \
+		$(BUILD)/signoff/project-checks.status $(BUILD)/signoff/eco-checks.status | sort -n | tail -1)
+
+.PHONY: signoff-release-1.0
+signoff-release-1.0: $(B)/6_final.odb $(B)/6_final.gds
+	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN); echo $$? > $(BUILD)/signoff/$(DESIGN).status
-	$(MAKE) -k -j3 project-checks
-	exit $$(cat $(BUILD)/signoff/$(DESIGN).status)
 
 # Reference model, vectors and bench
 model-test:
@@ -267,7 +286,9 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Everything a landing must pass
-ci: model-test function bench ci-flow early check-layout-selftest check-pins-selftest
+# The release 1.1 sources get their bench through signoff beside release 1.0's bench, mutants and
+# coverage.
+ci: model-test function eco-function bench ci-flow early check-layout-selftest check-pins-selftest
 
 # Placement picture
 picture: $(B)/$(STAGE).png

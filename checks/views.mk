@@ -1,8 +1,11 @@
 # Hand-off views for chip integration, each read back once, and their self-test
 
-VIEWS_DIR = $(B)/views
-VIEWS_ODB ?= $(B)/6_final.odb
-VIEWS_GDS ?= $(B)/6_final.gds
+# The views follow the latest release, 1.1, whose database the ECO writes. VIEWS_BUILD=build/baghlan_bf
+# gives release 1.0's.
+VIEWS_BUILD ?= $(E)
+VIEWS_DIR = $(VIEWS_BUILD)/views
+VIEWS_ODB ?= $(VIEWS_BUILD)/6_final.odb
+VIEWS_GDS ?= $(VIEWS_BUILD)/6_final.gds
 VIEWS_THREADS = $(if $(THREADS),$(THREADS),4)
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift

@@ -1,7 +1,9 @@
 # Final database, netlist, DEF and parasitics
 source [file join [file dirname [info script]] open.tcl]
 
-read_db $build_dir/5_4_eco.odb
+# The ECO of a later release names its own routed database
+set final_in [expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "$build_dir/5_4_eco.odb"}]
+read_db $final_in
 check_placement -verbose
 
 write_db $build_dir/6_final.odb

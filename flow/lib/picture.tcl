@@ -5,6 +5,12 @@ set stage $::env(STAGE)
 read_db $build_dir/$stage.odb
 
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1800}]
-save_image -width $width \
+# AREA, in um as "x0 y0 x1 y1", gives a close view of one region
+set area {}
+if {[info exists ::env(AREA)]} {
+    set area [list -area $::env(AREA)]
+}
+set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "$build_dir/$stage.png"}]
+save_image -width $width {*}$area \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $build_dir/$stage.png
+    $image
