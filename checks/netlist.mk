@@ -14,20 +14,22 @@ check-four-state:
 	python3 checks/netlist/four_state.py --netlist $(NETLIST) --out $(NETLIST_CHECKS)/four_state \
 		--report $(NETLIST_CHECKS)/four_state.txt
 
-# Divider phase at zero delay, and with the SDF of the final database at the slow and the fast corner
+# Divider phase at zero delay, and with the SDF of the final database at the slow and the fast corner.
+# DIVIDER_CASES=single or double runs one group of cases after the start-up pulse.
 DIVIDER_ODB ?= $(BUILD)/baghlan_bf/6_final.odb
 DIVIDER_SPEF ?= $(BUILD)/baghlan_bf/6_final.spef
 DIVIDER_THREADS = $(if $(THREADS),$(THREADS),4)
+DIVIDER_CASES ?= all
 
 check-divider-phase: check-divider-phase-zero check-divider-phase-slow check-divider-phase-fast
 
 check-divider-phase-zero:
-	python3 checks/netlist/divider_phase.py --netlist $(NETLIST) --out $(NETLIST_CHECKS)/divider_phase \
-		--report $(NETLIST_CHECKS)/divider_phase.txt
+	python3 checks/netlist/divider_phase.py --netlist $(NETLIST) --cases $(DIVIDER_CASES) \
+		--out $(NETLIST_CHECKS)/divider_phase --report $(NETLIST_CHECKS)/divider_phase.txt
 
 check-divider-phase-slow check-divider-phase-fast: check-divider-phase-%:
 	python3 checks/netlist/divider_phase.py --netlist $(NETLIST) --corner $* --odb $(DIVIDER_ODB) \
-		--spef $(DIVIDER_SPEF) --threads $(DIVIDER_THREADS) --out $(NETLIST_CHECKS)/divider_phase_$* \
+		--spef $(DIVIDER_SPEF) --threads $(DIVIDER_THREADS) --cases $(DIVIDER_CASES) --out $(NETLIST_CHECKS)/divider_phase_$* \
 		--report $(NETLIST_CHECKS)/divider_phase_$*.txt
 
 check-scan-shift:

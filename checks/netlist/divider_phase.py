@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Phase of clk_half and clk_quarter after div_sync pulses, and the ports around them, on the netlist."""
 import argparse
+import bisect
 import os
 import re
 import statistics
@@ -29,6 +30,21 @@ TRAFFIC_WINDOW = 300
 HALF_MUX = "u_clock_reset/u_half_mux/u_cell"
 QUARTER_MUX = "u_clock_reset/u_quarter_mux/u_cell"
 CORE_MUX = "u_clock_reset/u_core_mux/u_cell"
+
+# Pairs of pulses
+# The datapath reset is asserted at the third edge of a resynchronization and the divider loaded at
+# the fourth. A pulse up to the third edge restarts the count whatever its phase, and at the first
+# two it also holds the datapath from the next edge. From the load on only a disagreeing pulse
+# restarts it, and from the twelfth edge a pulse is judged alone.
+HOLD_EDGES = 3
+RELEASE_REGISTERS = {"datapath_release": "u_clock_reset/datapath_reset_register_n",
+                     "half_release": "u_clock_reset/half_release_n",
+                     "quarter_release": "u_clock_reset/quarter_release_n"}
+RELEASE_NAMES = {"datapath_release": "core datapath", "half_release": "clk_half domain",
+                 "quarter_release": "clk_quarter domain"}
+RISING_PHASES = {"half_release": (0, 2), "quarter_release": (0,)}
+PAIR_PREFIX = "double_"
+CASE_GROUPS = ("all", "single", "double")
 
 # SDF runs
 # Cells go into parts of 512 for the annotator (see icarus_sdf). A measured clock delay may differ
@@ -126,6 +142,18 @@ def probe_pins(check, netlist, netlist_path):
     return {probe: f"{instance}/{'X' if probe.endswith('_mux') else 'CLK'}" for probe, instance in probes.items()}
 
 
+def release_pins(check, netlist):
+    """Outputs of the registers that release the core datapath and the two divided domains."""
+    found = {}
+    for probe, stem in RELEASE_REGISTERS.items():
+        registers = [name for name, (cell, cell_pins) in netlist.instances.items()
+                     if is_flop(cell) and re.fullmatch(re.escape(stem) + r"(\$\S*|_reg)?", name)]
+        if len(registers) != 1:
+            check.fail(f"{len(registers)} registers named {stem} in the netlist, expected one")
+        found[probe] = f"{registers[0]}/Q"
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -137,6 +165,8 @@ def main():
     parser.add_argument("--sdf", help="an SDF written before, with --arrivals, in place of --odb and --spef")
     parser.add_argument("--arrivals", help="the timer's clock arrivals that belong to --sdf")
     parser.add_argument("--threads", default="2")
+    parser.add_argument("--cases", choices=CASE_GROUPS, default="all",
+                        help="single pulses, pairs of pulses or both, each group after the start-up pulse")
     args = parser.parse_args()
     name = f"divider-phase-{args.corner}" if args.corner else "divider-phase"
     check = Check(name, args.report)
@@ -149,13 +179,14 @@ def main():
         netlist = Netlist(netlist_path, "baghlan_bf")
 
         pins = probe_pins(check, netlist, netlist_path)
+        releases = release_pins(check, netlist)
         settings = []
         arrivals = {}
         if args.corner:
-            sources, image = timed_build(check, args, netlist, pins, out, settings, arrivals)
+            sources, image = timed_build(check, args, netlist, pins, releases, out, settings, arrivals)
         else:
             sources = [here / "divider_phase_tb.v", netlist_path, *check.models(out / "models")]
-            for probe, pin in pins.items():
+            for probe, pin in [*pins.items(), *releases.items()]:
                 instance, pin_name = pin.rsplit("/", 1)
                 reference = find_instance(netlist_path, instance)
                 if reference is None:
@@ -168,9 +199,9 @@ def main():
         else:
             image = out / "divider_phase.vvp"
             check.compile(sources, image, out / "compile.log", include=out)
-        text = check.simulate(image, out / "simulation.log", ("P", "D", "M", "G", "B", "S", "L"),
-                              timeout=SDF_TIME_LIMIT if args.corner else 1200)
-        return judge(check, text, out, netlist_path, pins, arrivals, args.corner)
+        text = check.simulate(image, out / "simulation.log", ("P", "D", "M", "G", "B", "S", "L", "R"),
+                              timeout=SDF_TIME_LIMIT if args.corner else 1200, arguments=[f"+cases={args.cases}"])
+        return judge(check, text, out, netlist_path, pins, arrivals, args.corner, args.cases)
 
     check.finish(body)
 
@@ -178,10 +209,10 @@ def main():
 def write_settings(path, settings):
     names = {"half_mux": "HALF_CLOCK", "quarter_mux": "QUARTER_CLOCK", "core": "CORE_LEAF",
              "half": "HALF_LEAF", "quarter": "QUARTER_LEAF"}
-    path.write_text("".join(f"`define {names.get(key, key)} {value}\n" for key, value in settings))
+    path.write_text("".join(f"`define {names.get(key, key.upper())} {value}\n" for key, value in settings))
 
 
-def timed_build(check, args, netlist, pins, out, settings, arrivals):
+def timed_build(check, args, netlist, pins, releases, out, settings, arrivals):
     """SDF of the corner, rewritten for Icarus, and the netlist in parts."""
     here = Path(__file__).resolve().parent
     if args.sdf:
@@ -217,7 +248,7 @@ def timed_build(check, args, netlist, pins, out, settings, arrivals):
                f"net {summary['spread_max']:.3f} ns), {summary['port_wires']} wires from input ports dropped "
                f"(largest {summary['port_wire_max']:.3f} ns)")
 
-    for probe, pin in pins.items():
+    for probe, pin in [*pins.items(), *releases.items()]:
         instance, pin_name = pin.rsplit("/", 1)
         settings.append((probe, f"dut.{part_of[instance]}.{icarus_sdf.identifier(instance)}.{pin_name}"))
     core = arrivals.get((pins["core"], "clk_core"))
@@ -282,7 +313,7 @@ def timed_compile(check, sources, image, out):
                f"and hold are judged by the timer alone")
 
 
-def judge(check, text, out, netlist_path, pins, arrivals, corner):
+def judge(check, text, out, netlist_path, pins, arrivals, corner, group="all"):
     levels = {}
     sampled = []
     marks = {}
@@ -290,6 +321,7 @@ def judge(check, text, out, netlist_path, pins, arrivals, corner):
     words = []
     firsts = []
     delays = {}
+    releases = {probe: [] for probe in RELEASE_REGISTERS}
     bench_misses = []
     for line in text.splitlines():
         fields = line.split()
@@ -313,7 +345,9 @@ def judge(check, text, out, netlist_path, pins, arrivals, corner):
             firsts.append(int(fields[1]))
         elif kind == "L" and len(fields) == 3:
             delays.setdefault(fields[1], []).append(float(fields[2]))
-        elif kind in ("P", "D", "M", "B", "S", "L"):
+        elif kind == "R" and len(fields) == 4 and fields[1] in releases:
+            releases[fields[1]].append((int(fields[2]), fields[3]))
+        elif kind in ("P", "D", "M", "B", "S", "L", "R"):
             check.fail(f"unparsed trace line: {line[:80]}")
     if not levels or not sampled or sorted(marks) != sampled:
         check.fail(f"pulses sampled at {sampled} but driven for {sorted(marks)}, see {out / 'simulation.log'}")
@@ -328,6 +362,10 @@ def judge(check, text, out, netlist_path, pins, arrivals, corner):
 
     def port(edge, index):
         return levels[edge][index] if edge in levels else "x"
+
+    def released(probe, edge):
+        position = bisect.bisect_right([change for change, level in releases[probe]], edge)
+        return releases[probe][position - 1][1] if position else "x"
 
     resets = [edge for edge in sorted(levels) if levels[edge][4] == "0"]
     reset_starts = [edge for edge in resets if edge - 1 not in resets]
@@ -359,9 +397,12 @@ def judge(check, text, out, netlist_path, pins, arrivals, corner):
 
     # Each pulse against the neighbors' phase
     rows = []
-    changes = [edge for edge in sampled if not agrees_at(phase, edge)]
+    paired = [edge for edge in sampled if marks[edge][0].startswith(PAIR_PREFIX)]
+    changes = [edge for edge in sampled if not agrees_at(phase, edge) or edge in paired]
     for pulse in sampled:
         name, target = marks[pulse]
+        if pulse in paired:
+            continue
         before = phase(pulse - 1)
         if before is None:
             check.fail(f"divided clocks unknown before the pulse {name}")
@@ -422,7 +463,22 @@ def judge(check, text, out, netlist_path, pins, arrivals, corner):
                      f"pulse + {reopen}" if reopen is not None else "stayed up" if "1" in readiness else "never",
                      beams, f"{end - first + 1 - len(wrong)}/{end - first + 1}"))
 
-    # Words of each whole image
+    # Pairs of pulses
+    pair_rows = []
+    transfers = set(word_edges + firsts)
+    for name in dict.fromkeys(marks[edge][0] for edge in paired):
+        pulses = [(edge, marks[edge][1]) for edge in paired if marks[edge][0] == name]
+        if len(pulses) != 2:
+            check.fail(f"{len(pulses)} pulses sampled for {name}, expected two")
+        if agrees_at(phase, pulses[0][0]):
+            check.fail(f"the bench placed the first pulse of {name} in the wrong phase")
+        end = min([edge for edge in sampled + reset_starts if edge > pulses[-1][0]] + [last + 1]) - 1
+        row, found, short = judge_pair(name, pulses, end, phase, port, released, transfers)
+        pair_rows.append(row)
+        misses += found
+        bench_misses += short
+
+    # Words of each whole image, which only the single pulses wait for
     cuts = changes + reset_starts
     starts = [edge for edge, flag in words if flag == "1"]
     sizes = set()
@@ -430,7 +486,7 @@ def judge(check, text, out, netlist_path, pins, arrivals, corner):
         if any(begin < cut <= finish for cut in cuts):
             continue
         sizes.add(len([edge for edge in word_edges if begin <= edge < finish]))
-    if not sizes:
+    if not sizes and group != "double":
         misses.append("no whole image of beam words")
     elif len(sizes) > 1:
         misses.append(f"images of {sorted(sizes)} beam words")
@@ -473,11 +529,141 @@ def judge(check, text, out, netlist_path, pins, arrivals, corner):
     for row in rows:
         check.info(f"{row[0]:<16} {row[1]:>5} {row[2]:>12} {row[3]:>8} {row[4]:<8} {row[5]:<14} {row[6]:<13} "
                    f"{row[7]:<36} {row[8]:>11}")
+    if pair_rows:
+        check.info("pairs, held from the first pulse and released after the one that set the phase (core datapath, "
+                   "clk_half and clk_quarter domains)")
+        check.info(f"{'pair':<16} {'edge':>5} {'spacing':>7} {'kinds':<15} {'held from':<10} {'core up':<10} "
+                   f"{'half up':<10} {'quarter up':<10} {'ant_ready up':<12} {'edges right':>11}")
+    for row in pair_rows:
+        check.info(f"{row[0]:<16} {row[1]:>5} {row[2]:>7} {row[3]:<15} {row[4]:<10} {row[5]:<10} {row[6]:<10} "
+                   f"{row[7]:<10} {row[8]:<12} {row[9]:>11}")
     for miss in misses[:20]:
         check.info(f"miss: {miss}")
+
+    # Verdict of each case
+    # Misses that name no pulse, such as those of the resets, the images and the clock delays, go
+    # under "common".
+    cases = {marks[edge][0]: [] for edge in sampled}
+    cases["common"] = []
+    for miss in misses:
+        case = miss.split(":", 1)[0]
+        cases[case if case in cases else "common"].append(miss)
+    for case, found in cases.items():
+        verdict = f"FAIL, {len(found)} misses, first: {found[0].removeprefix(case + ': ')}" if found else "pass"
+        check.info(f"case {case:<16} {verdict}")
     if misses:
         check.fail(f"{len(misses)} misses, first: {misses[0]}")
-    return f"{len(rows)} pulses, divided clocks in the neighbors' phase after each, ports closed as specified"
+    pairs = f" and {len(pair_rows)} pairs" if pair_rows else ""
+    return (f"{len(rows)} pulses{pairs}, divided clocks in the neighbors' phase after each, "
+            f"ports closed as specified")
+
+
+def resynchronizations(pulses):
+    """First and last pulse, hold and release edge of each resynchronization that the pulses make.
+    Each pulse comes with the phase that the divider would show after it if the pulse changed
+    nothing, so 3 marks an agreeing pulse."""
+    runs = []
+    for edge, target in pulses:
+        if runs and edge < runs[-1][3]:
+            run = runs[-1]
+            step = edge - run[1]
+            if step > HOLD_EDGES and target == SYNC_PHASE:
+                continue
+            if run[2] is None:
+                run[2] = edge + 1 if step < HOLD_EDGES else run[1] + HOLD_EDGES
+            run[1] = edge
+            run[3] = edge + RELEASE_EDGES
+        elif target != SYNC_PHASE:
+            runs.append([edge, edge, None, edge + RELEASE_EDGES])
+    for run in runs:
+        if run[2] is None:
+            run[2] = run[1] + HOLD_EDGES
+    return [tuple(run) for run in runs]
+
+
+def judge_pair(name, pulses, end, phase, port, released, transfers):
+    """Misses of one pair of pulses against the resynchronizations that they should make."""
+    misses = []
+    runs = resynchronizations(pulses)
+    first = pulses[0][0]
+    right = 0
+    judged = 0
+    for index, (start, final, hold, release) in enumerate(runs):
+        stop = runs[index + 1][2] if index + 1 < len(runs) else end
+
+        # Divider runs on until the datapath is held
+        for edge in range(start, hold + 1):
+            before = phase(edge - 1)
+            if released("datapath_release", edge - 1) == "1" and (before is None or phase(edge) != (before + 1) % 4):
+                misses.append(f"{name}: divider from phase {before} to {phase(edge)} at edge {edge}, {edge - start} "
+                              f"edges after the pulse, while the datapath ran")
+                break
+
+        # Ports closed through the hold
+        hold_edges = range(hold + 1, release + 1)
+        for column, port_name in ((2, "ant_ready"), (3, "beam_valid")):
+            high = next((edge for edge in hold_edges if port(edge, column) != "0"), None)
+            if high is not None:
+                misses.append(f"{name}: {port_name} high at edge {high}, {high - final} edges after the pulse "
+                              f"that set the phase, before the release")
+        taken = [edge for edge in hold_edges if edge in transfers]
+        if taken:
+            misses.append(f"{name}: a transfer at edge {taken[0]}, before the release")
+
+        # Release of the core datapath, then of each divided domain at its next own edge
+        expected = {"datapath_release": release}
+        for probe, rising in RISING_PHASES.items():
+            expected[probe] = next(edge for edge in range(release + 1, release + 5)
+                                   if (SYNC_PHASE + edge - final) % 4 in rising)
+        seen = {}
+        for probe, edge in expected.items():
+            if edge > stop:
+                continue
+            down = next((step for step in range(hold, release) if released(probe, step) == "0"), None)
+            if down is None:
+                misses.append(f"{name}: {RELEASE_NAMES[probe]} never held after the pulse")
+                continue
+            if down != hold:
+                misses.append(f"{name}: {RELEASE_NAMES[probe]} held from {down - start} edges after the "
+                              f"pulse, expected {hold - start}")
+            up = next((step for step in range(down, end + 1) if released(probe, step) == "1"), None)
+            seen[probe] = up
+            if up is None:
+                misses.append(f"{name}: {RELEASE_NAMES[probe]} never released")
+            elif up != edge:
+                wanted = (SYNC_PHASE + edge - final) % 4
+                misses.append(f"{name}: {RELEASE_NAMES[probe]} released {up - final} edges after the pulse that "
+                              f"set the phase, in phase {phase(up)}, expected {edge - final}, in phase {wanted}")
+
+        # Divider in the neighbors' phase from the release
+        for edge in range(release, stop + 1):
+            judged += 1
+            expected_phase = (SYNC_PHASE + edge - final) % 4
+            if phase(edge) == expected_phase:
+                right += 1
+            elif judged - right <= 3:
+                misses.append(f"{name}: phase {phase(edge)} at edge {edge}, {edge - final} edges after the pulse "
+                              f"that set it, expected {expected_phase}")
+
+    # Ports open again after the last release
+    final, release = runs[-1][1], runs[-1][3]
+    reopen = next((edge for edge in range(release + 1, end + 1) if port(edge, 2) == "1"), None)
+    if reopen is None:
+        misses.append(f"{name}: ant_ready did not rise after the release")
+    short = []
+    if end - release + 1 < MINIMUM_SPAN:
+        short.append(f"only {end - release + 1} edges judged after {name}")
+
+    def after(probe):
+        edge = seen.get(probe)
+        return f"+ {edge - final}" if edge is not None else "never" if probe in seen else "-"
+
+    held = next((edge for edge in range(first, release + 1) if released("datapath_release", edge) == "0"), None)
+    kinds = "/".join("agrees" if phase(edge) == SYNC_PHASE else "changes" for edge, target in pulses)
+    row = (name, first, pulses[1][0] - first, kinds, f"+ {held - first}" if held is not None else "never",
+           after("datapath_release"), after("half_release"), after("quarter_release"),
+           f"+ {reopen - final}" if reopen is not None else "never", f"{right}/{judged}")
+    return row, misses, short
 
 
 def agrees_at(phase, pulse):

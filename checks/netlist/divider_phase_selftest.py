@@ -31,9 +31,11 @@ def clock_buffers_zero(sdf, target):
     return f"the delays of {count} clock buffers (clkbuf_*) set to zero in the SDF"
 
 
+# The clock delays are measured before the first pair, so the clock case runs the single pulses
+# alone. A netlist that fails the pairs, as release 1.0 does, would otherwise hide its reason.
 CASES = {
-    "sdf-clock": r"^FAIL divider-phase-\w+: .*clock delay at \S+ \d+\.\d+ ns in simulation, \d+\.\d+ ns from the timer",
-    "sdf-sync-cut": r"^FAIL divider-phase-\w+: \d+ misses, first: \w+: (phase \d at edge|ant_ready did not rise)",
+    "sdf-clock": ("single", r"^FAIL divider-phase-\w+: .*clock delay at \S+ \d+\.\d+ ns in simulation, \d+\.\d+ ns from the timer"),
+    "sdf-sync-cut": ("all", r"^FAIL divider-phase-\w+: \d+ misses, first: \w+: (phase \d at edge|ant_ready did not rise)"),
 }
 
 
@@ -57,7 +59,7 @@ def main():
         sdf, arrivals = divider_phase.write_sdf(check, args.odb, args.spef, args.corner, pins, out / "sdf", args.threads)
 
         failed = []
-        for case, expected in CASES.items():
+        for case, (group, expected) in CASES.items():
             folder = out / case
             folder.mkdir(parents=True, exist_ok=True)
             damaged_netlist = netlist_path
@@ -77,7 +79,7 @@ def main():
             check.info(f"selftest {case}: {what}")
             command = [sys.executable, str(HERE / "divider_phase.py"), "--netlist", str(damaged_netlist),
                        "--corner", args.corner, "--sdf", str(damaged_sdf), "--arrivals", str(arrivals),
-                       "--out", str(folder / "run")]
+                       "--cases", group, "--out", str(folder / "run")]
             result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
             (folder / "check.txt").write_text(result.stdout)
             verdicts = [line for line in result.stdout.splitlines() if re.match(r"^(PASS|FAIL) ", line)]

@@ -18,6 +18,7 @@ module divider_phase_tb;
   localparam integer ANTENNAS = 128;
   localparam integer MEASURE_FIRST = 40;
   localparam integer MEASURE_LAST = 80;
+  localparam integer PAIR_SPACING = 48;
 
   reg clk_core = 0;
   reg clk_reg = 0;
@@ -82,6 +83,7 @@ module divider_phase_tb;
   // P: divided clocks after edge e, and the port outputs that edge leaves for the next one
   // D: div_sync sampled by edge e, B: beam word taken, S: antenna sample with ant_first taken
   // G: divided clock change away from a core edge, L: clock delay from the clk_core port
+  // R: reset level of the core datapath or a divided domain, by the core edge that set it
   integer edges = 0;
   real last_rise = 0.0;
   reg reset_sampled = 1'bx;
@@ -90,10 +92,13 @@ module divider_phase_tb;
   reg [1:0] neighbor_phase = 2'd2;
   reg sync_seen = 0;
   integer sample_index = 0;
+  integer port_edges = 0;
   event drive_point;
 
-  always @(posedge clk_core)
+  always @(posedge clk_core) begin
     last_rise = $realtime;
+    port_edges = port_edges + 1;
+  end
 
   always @(posedge arrival_clock) begin
     if (edges > 0)
@@ -128,6 +133,17 @@ module divider_phase_tb;
   always @(half_clock or quarter_clock)
     if ($realtime - last_rise > EDGE_WINDOW && $realtime > 0.0)
       $display("G %0.3f %b %b", $realtime, half_clock, quarter_clock);
+
+  // Reset registers
+  // Each change is put down to the last clk_core port edge before it, so the trace does not
+  // depend on when in the cycle the register's clock or reset arrives.
+  wire datapath_release = `DATAPATH_RELEASE;
+  wire half_release = `HALF_RELEASE;
+  wire quarter_release = `QUARTER_RELEASE;
+
+  always @(datapath_release) $display("R datapath_release %0d %b", port_edges, datapath_release);
+  always @(half_release) $display("R half_release %0d %b", port_edges, half_release);
+  always @(quarter_release) $display("R quarter_release %0d %b", port_edges, quarter_release);
 
   // Clock delays
   task measure(input [8*16-1:0] name);
@@ -174,6 +190,39 @@ module divider_phase_tb;
     end
   endtask
 
+  // A phase-changing pulse and a second one spacing edges later. The second is marked with the phase
+  // it would leave if the divider only counted on. Up to the fourth edge the divider still runs
+  // in the old phase, and from then on in the phase the first pulse set.
+  task send_pair(input [1:0] target, input integer spacing, input [8*16-1:0] name, input integer after);
+    integer waited;
+    reg [1:0] second;
+    begin
+      waited = 0;
+      @(drive_point);
+      while (measured_phase(half_seen, quarter_seen) !== {1'b0, target - 2'd1} && waited < PHASE_TIMEOUT) begin
+        @(drive_point);
+        waited = waited + 1;
+      end
+      if (waited >= PHASE_TIMEOUT) begin
+        $display("M timeout %0s", name);
+      end else begin
+        second = spacing < 4 ? target + spacing : 2'd3 + spacing;
+        div_sync = 1;
+        $display("M %0d %0s %0d", edges + 1, name, target);
+        $display("M %0d %0s %0d", edges + 1 + spacing, name, second);
+        @(drive_point);
+        if (spacing > 1) begin
+          div_sync = 0;
+          repeat (spacing - 1) @(drive_point);
+          div_sync = 1;
+        end
+        @(drive_point);
+        div_sync = 0;
+      end
+      repeat (after) @(drive_point);
+    end
+  endtask
+
   // Waits for the first word of an image and a few edges more, so that a pulse lands in mid-traffic.
   // After one wait in vain the bench only keeps the pulses apart, to keep a failing run short.
   reg beams_missing = 0;
@@ -211,33 +260,72 @@ module divider_phase_tb;
     reg_rst_n = 1;
   end
 
+  // +cases=single or +cases=double runs one group after the start-up pulse
+  reg [8*8-1:0] cases;
+  initial
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "all";
+
   initial begin
     repeat (RESET_EDGES) @(drive_point);
     rst_n = 1;
     repeat (SETTLE_EDGES + CLOSED_EDGES) @(drive_point);
 
-    // Start-up with samples offered, then traffic through to the beam port
-    send_pulse(2'd1, "startup_change", 0);
-    wait_beams("traffic_agree");
-    send_pulse(2'd3, "traffic_agree", TRAFFIC_SPACING);
-    wait_beams("traffic_change");
-    send_pulse(2'd2, "traffic_change", 0);
-    wait_beams("change_by_1");
-
-    // Every phase offset
-    send_pulse(2'd0, "change_by_1", SPACING);
-    send_pulse(2'd3, "agree", SPACING);
-    send_pulse(2'd1, "change_by_2", SPACING);
-    send_pulse(2'd2, "change_by_3", SPACING);
-    send_pulse(2'd3, "agree_again", SPACING);
-
-    // A reset closes the ports until the next pulse
-    core_reset;
-    repeat (CLOSED_EDGES) @(drive_point);
-    send_pulse(2'd3, "startup_agree", SPACING);
-    send_pulse(2'd2, "change_by_3b", SPACING);
+    // Start-up with samples offered
+    send_pulse(2'd1, "startup_change", cases == "double" ? SPACING : 0);
+    if (cases != "double")
+      single_cases;
+    if (cases != "single")
+      pair_cases;
     $display("BENCH DONE %0.3f", $realtime);
     $finish;
   end
+
+  task single_cases;
+    begin
+      // Traffic through to the beam port
+      wait_beams("traffic_agree");
+      send_pulse(2'd3, "traffic_agree", TRAFFIC_SPACING);
+      wait_beams("traffic_change");
+      send_pulse(2'd2, "traffic_change", 0);
+      wait_beams("change_by_1");
+
+      // Every phase offset
+      send_pulse(2'd0, "change_by_1", SPACING);
+      send_pulse(2'd3, "agree", SPACING);
+      send_pulse(2'd1, "change_by_2", SPACING);
+      send_pulse(2'd2, "change_by_3", SPACING);
+      send_pulse(2'd3, "agree_again", SPACING);
+
+      // A reset closes the ports until the next pulse
+      core_reset;
+      repeat (CLOSED_EDGES) @(drive_point);
+      send_pulse(2'd3, "startup_agree", SPACING);
+      send_pulse(2'd2, "change_by_3b", SPACING);
+    end
+  endtask
+
+  // Pairs at every spacing up to one past the release. For spacings 1 to 3 the second pulse lands
+  // before the load, so the first pulse's phase decides whether it agrees, and both kinds are sent.
+  task pair_cases;
+    begin
+      send_pair(2'd2, 1, "double_1_agree", PAIR_SPACING);
+      send_pair(2'd0, 1, "double_1_change", PAIR_SPACING);
+      send_pair(2'd1, 2, "double_2_agree", PAIR_SPACING);
+      send_pair(2'd2, 2, "double_2_change", PAIR_SPACING);
+      send_pair(2'd0, 3, "double_3_agree", PAIR_SPACING);
+      send_pair(2'd1, 3, "double_3_change", PAIR_SPACING);
+      send_pair(2'd0, 4, "double_4_agree", PAIR_SPACING);
+      send_pair(2'd1, 5, "double_5_change", PAIR_SPACING);
+      send_pair(2'd2, 6, "double_6_change", PAIR_SPACING);
+      send_pair(2'd0, 7, "double_7_change", PAIR_SPACING);
+      send_pair(2'd1, 8, "double_8_agree", PAIR_SPACING);
+      send_pair(2'd2, 9, "double_9_change", PAIR_SPACING);
+      send_pair(2'd0, 10, "double_10_change", PAIR_SPACING);
+      send_pair(2'd1, 11, "double_11_change", PAIR_SPACING);
+      send_pair(2'd2, 12, "double_12_agree", PAIR_SPACING);
+      send_pair(2'd0, 13, "double_13_change", PAIR_SPACING);
+    end
+  endtask
 
 endmodule

@@ -129,8 +129,8 @@ class Check:
             first = unexpected[0] if unexpected else f"exit code {code}"
             self.fail(f"iverilog: {first.strip()[:200]}, see {log}")
 
-    def simulate(self, image, log, kinds, timeout=1200):
-        code, text = self.run(["vvp", "-n", str(image)], log, timeout)
+    def simulate(self, image, log, kinds, timeout=1200, arguments=()):
+        code, text = self.run(["vvp", "-n", str(image), *arguments], log, timeout)
         if code != 0:
             self.fail(f"vvp exit code {code}, see {log}")
         for line in text.splitlines():

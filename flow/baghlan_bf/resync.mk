@@ -102,7 +102,7 @@ $(E)/6_final.v $(E)/6_final.spef $(E)/6_final.def: $(E)/6_final.odb
 $(E)/6_final.gds: $(E)/6_final.odb
 	$(call stream_gds,$(E))
 
-eco-final: $(E)/6_final.odb $(E)/6_final.gds
+eco-final: $(E)/6_final.odb $(E)/6_final.gds $(E)/netlist_diff.txt
 
 # Bench of the patched sources: every run of the ECO's design file through signoff
 eco-function: $(E)/sources.done
@@ -115,4 +115,9 @@ eco-signoff: $(E)/6_final.odb $(E)/6_final.gds
 
 eco-checks: $(E)/6_final.odb $(E)/6_final.gds
 	$(MAKE) -k -j3 project-checks LAYOUT_DIR=$(E) LAYOUT_OUT=$(BUILD)/checks_resync NETLIST=$(E)/6_final.v \
-		NETLIST_CHECKS=$(BUILD)/checks_resync DIVIDER_ODB=$(E)/6_final.odb DIVIDER_SPEF=$(E)/6_final.spef
+		NETLIST_CHECKS=$(BUILD)/checks_resync DIVIDER_ODB=$(E)/6_final.odb DIVIDER_SPEF=$(E)/6_final.spef \
+		DIVIDER_CASES=all
+
+# Netlist difference of the ECO, for its run record
+$(E)/netlist_diff.txt: $(B)/6_final.v $(E)/6_final.v scripts/netlist_diff.py
+	python3 scripts/netlist_diff.py $(B)/6_final.v $(E)/6_final.v > $@

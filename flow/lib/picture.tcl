@@ -6,9 +6,14 @@ read_db $build_dir/$stage.odb
 
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1800}]
 # AREA, in um as "x0 y0 x1 y1", gives a close view of one region
+# A close view leaves the signal and clock wires out, so that the cells show.
 set area {}
 if {[info exists ::env(AREA)]} {
-    set area [list -area $::env(AREA)]
+    set area [list -area $::env(AREA) -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
+}
+# HIGHLIGHT, an instance name pattern, marks those cells
+if {[info exists ::env(HIGHLIGHT)]} {
+    select -type Inst -name $::env(HIGHLIGHT) -highlight 0
 }
 set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "$build_dir/$stage.png"}]
 save_image -width $width {*}$area \
