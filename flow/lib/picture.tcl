@@ -11,10 +11,6 @@ set area {}
 if {[info exists ::env(AREA)]} {
     set area [list -area $::env(AREA) -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
 }
-# HIGHLIGHT, an instance name pattern, marks those cells
-if {[info exists ::env(HIGHLIGHT)]} {
-    select -type Inst -name $::env(HIGHLIGHT) -highlight 0
-}
 set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "$build_dir/$stage.png"}]
 save_image -width $width {*}$area \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
