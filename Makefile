@@ -254,12 +254,12 @@ project-checks: check-layout check-netlist
 check-selftest: check-layout-selftest check-pins-selftest check-netlist-selftest
 
 # Whole sign-off, then the project's own checks
-# Release 1.0's database is built first, then the release 1.1 ECO on it. Both configurations are
-# signed off side by side, and the project's checks run on both databases whatever the verdicts.
+# Release 1.0's database is built first. Its sign-off then runs while the release 1.1 ECO is built
+# on it and signed off, and the project's checks run on both databases whatever the verdicts.
 # Release 1.0 fails the divider-phase pairs of pulses, the fault that release 1.1 mends, so its
 # database runs the single pulses only.
 # make fails if any of them failed. SIGNOFF_FLAGS=--record records the figures in runs/signoff.csv.
-signoff: $(B)/6_final.odb $(B)/6_final.gds $(E)/6_final.odb $(E)/6_final.gds
+signoff: $(B)/6_final.odb $(B)/6_final.gds
 	$(MAKE) -j2 signoff-release-1.0 eco-signoff
 	$(MAKE) -k -j3 project-checks DIVIDER_CASES=single; echo $$? > $(BUILD)/signoff/project-checks.status
 	$(MAKE) -k eco-checks; echo $$? > $(BUILD)/signoff/eco-checks.status

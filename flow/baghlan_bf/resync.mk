@@ -109,11 +109,11 @@ eco-function: $(E)/sources.done
 	signoff run signoff/$(ECO).toml --only lock,design,bench --out $(BUILD)/signoff/$(ECO)_function
 
 # Sign-off of release 1.1 and the project's checks on its database
-eco-signoff: $(E)/6_final.odb $(E)/6_final.gds
+eco-signoff: $(E)/sources.done $(E)/1_synth.v $(E)/6_final.odb $(E)/6_final.gds $(E)/netlist_diff.txt
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(ECO).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO); echo $$? > $(BUILD)/signoff/$(ECO).status
 
-eco-checks: $(E)/6_final.odb $(E)/6_final.gds
+eco-checks: $(E)/6_final.odb $(E)/6_final.gds $(E)/netlist_diff.txt
 	$(MAKE) -k -j3 project-checks LAYOUT_DIR=$(E) LAYOUT_OUT=$(BUILD)/checks_resync NETLIST=$(E)/6_final.v \
 		NETLIST_CHECKS=$(BUILD)/checks_resync DIVIDER_ODB=$(E)/6_final.odb DIVIDER_SPEF=$(E)/6_final.spef \
 		DIVIDER_CASES=all
