@@ -53,7 +53,7 @@ $(E)/7_2_resync_route.key: $(E)/7_1_resync_edit.odb $(LIB_DIR)/eco_route.tcl $(S
 	$(stage_key)
 
 $(E)/7_2_resync_route.odb: $(E)/7_2_resync_route.key
-	$(call eco_run,7_2_resync_route,env BUILD_DIR=$(E) ROUTE_IN=$< ROUTE_OUT=$@ ROUTE_REPORT=$(E)/7_2_resync_route \
+	$(call eco_run,7_2_resync_route,env BUILD_DIR=$(E) ROUTE_IN=$(E)/7_1_resync_edit.odb ROUTE_OUT=$@ ROUTE_REPORT=$(E)/7_2_resync_route \
 		$(OPENROAD) $(LIB_DIR)/eco_route.tcl)
 
 # Timing on sign-off's parasitics
