@@ -15,7 +15,9 @@ ed0d98a (runs, Bench and mutants), in the first full run (runs, First full
 run) and, with the bench as it stands, in the closing run (runs, Closing
 run), in build A of the second closing run (runs, Second closing run) and in
 build D of the third closing run (runs, Third closing run), on the RTL and on
-both netlists.
+both netlists. The release 1.1 rows name tests that passed in the release 1.1
+ECO run (runs, Release 1.1 ECO) on release 1.1's RTL and both of its
+netlists, where release 1.0's failed them.
 
 .. list-table::
    :header-rows: 1

@@ -17,6 +17,15 @@ own checks passed on it, the floorplan check's utilization band included
 weaknesses that are still known. The items that matter at the chip level are
 named below where they apply.
 
+Release 1.1 is an ECO on release 1.0's database (run record "Release 1.1
+ECO, 2026-12-25"). It changes only what a second div_sync does during a
+resynchronization (section div_sync and the divided clocks), adds twelve
+gates beside u_clock_reset near the southwest corner and removes thirteen
+clk_core delay buffers that drove nothing. Pins, outline, placement and every
+other cell stay as in release 1.0, and its slack, clock and drop figures
+differ from build D's by a few picoseconds at most, as that record lists. The
+hand-off views of ``make views`` come from release 1.1's database.
+
 Clocks
 ------
 

@@ -15,3 +15,19 @@ baghlan_bf,setup_slack_ns,0.31664
 baghlan_bf,synth_cells,64600
 baghlan_bf,timed_endpoints,39754
 baghlan_bf,wire_length_um,3.26167e+06
+baghlan_bf_resync,bench_beams_per_image,96
+baghlan_bf_resync,bench_image_cycles,256
+baghlan_bf_resync,bench_latency_cycles,782
+baghlan_bf_resync,cell_area_um2,1.02396e+06
+baghlan_bf_resync,core_area_um2,3.55421e+06
+baghlan_bf_resync,die_area_um2,3.75744e+06
+baghlan_bf_resync,excepted_endpoints,672
+baghlan_bf_resync,exceptions,12
+baghlan_bf_resync,hold_slack_ns,0.009057
+baghlan_bf_resync,max_delays_ns,6.944
+baghlan_bf_resync,period_ns,6.944
+baghlan_bf_resync,power_mw,72.0436
+baghlan_bf_resync,setup_slack_ns,0.316571
+baghlan_bf_resync,synth_cells,64200
+baghlan_bf_resync,timed_endpoints,39754
+baghlan_bf_resync,wire_length_um,3.26027e+06
