@@ -254,6 +254,14 @@ loads), and every damaged view refused by its read-back.
 What was not run or not checked
 -------------------------------
 
+* The ECO's timing stage repairs hold only. Setup and slew, capacitance and
+  fanout are reported in each session and were met on every touched path, so
+  nothing was repaired; the stage has no setup or electrical repair of its
+  own.
+* The change adds no register, so no scan chain changed. The scan shift
+  simulation ran on release 1.1's netlist and passed with the same eight
+  chains.
+
 * A single uninterrupted ``make signoff`` from an empty build folder at
   63e18fa. Release 1.0's stages came from the build at 1b361a1, as above.
 * ``signoff run signoff/baghlan_bf_resync.toml --release``.
