@@ -242,6 +242,13 @@ mW), static drop VDD 0.137% to 0.117% and VSS 0.126% to 0.112%, whose worst
 point in release 1.0 was the dead buffer delaybuf_14_clk_core, and
 utilization 54.51% to 54.49%.
 
+Release run
+-----------
+
+``signoff run signoff/baghlan_bf_resync.toml --release`` on the same build,
+after the make: SIGNOFF PASS, 31 checks passed, record 18 of 18 against the
+recorded runs/signoff.csv, DRC with the kit's main rules (1,195 s).
+
 Hand-off views
 --------------
 
@@ -264,7 +271,6 @@ What was not run or not checked
 
 * A single uninterrupted ``make signoff`` from an empty build folder at
   63e18fa. Release 1.0's stages came from the build at 1b361a1, as above.
-* ``signoff run signoff/baghlan_bf_resync.toml --release``.
 * The bench's probe runs (``make bench``) on the patched copy. The patched
   bench passes all 12 runs through signoff's bench and gate simulation, and
   its own runs with the probes were run on the patched RTL while the test was

@@ -106,8 +106,10 @@ netlist at zero delay and at the slow and fast corners (run record "Release
 arcs, the SDC's 168 and 162 object queries all matched, SPEF 72,716 of
 72,908 nets annotated, the rest without loads), and `make views-selftest`
 saw every read-back fail on its damaged view. `signoff run
-signoff/baghlan_bf_resync.toml --release` was not run; release 1.0's release
-run passed on build D.
+signoff/baghlan_bf_resync.toml --release` on the same database, with
+runs/signoff.csv recorded from the make, gave SIGNOFF PASS (31 checks passed,
+record 18 of 18 among them) in about 20 minutes, with the kit's main DRC rules only,
+as a release run over 10,000 cells takes them.
 
 Weaknesses found while testing, not yet mended:
 
