@@ -37,7 +37,7 @@ came from an empty build folder in a clean clone at 1b361a1, whose release
 reused them, since each stage reruns only when the content of its inputs
 changes, and rebuilt release 1.0's final stage, whose script gained an input
 variable. A single uninterrupted make from an empty folder at 63e18fa was not
-run, because it takes about four hours.
+run, because it takes about three hours.
 
 ## Targets and results
 
@@ -180,7 +180,8 @@ hold the die area as a goal.
 The project needs the `signoff` command, which is its sign-off: only
 SIGNOFF PASS from `signoff run signoff/baghlan_bf.toml` signs the design off.
 It also uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog,
-KLayout with its Python module (`$PYTHON_EXE`), Python 3 with NumPy, make, and
+KLayout with its Python module (`$PYTHON_EXE`), Python 3 with NumPy, make,
+GNU patch for release 1.1's copy of the sources, and
 the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the
 OpenROAD flow platform data in `$FLOW_HOME/platforms/ihp-sg13g2`.
 
