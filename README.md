@@ -178,7 +178,8 @@ hold the die area as a goal.
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off: only
-SIGNOFF PASS from `signoff run signoff/baghlan_bf.toml` signs the design off.
+SIGNOFF PASS from `signoff run signoff/baghlan_bf.toml` signs release 1.0
+off, and from `signoff run signoff/baghlan_bf_resync.toml` release 1.1.
 It also uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog,
 KLayout with its Python module (`$PYTHON_EXE`), Python 3 with NumPy, make,
 GNU patch for release 1.1's copy of the sources, and
