@@ -271,6 +271,8 @@ What was not run or not checked
 
 * A single uninterrupted ``make signoff`` from an empty build folder at
   63e18fa. Release 1.0's stages came from the build at 1b361a1, as above.
+  Run F at 7d4e1b1 later did that and rebuilt the same databases (run record
+  "Release 1.1 from an empty build folder, 2026-12-26").
 * The bench's probe runs (``make bench``) on the patched copy. The patched
   bench passes all 12 runs through signoff's bench and gate simulation, and
   its own runs with the probes were run on the patched RTL while the test was

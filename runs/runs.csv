@@ -15,3 +15,4 @@ run,commit,stage reached,outline um,BEAMS,cells,cell area mm2,utilization %,clk_
 2026-12-25-third-closing-trial,7d1d4a5,5_1 global route (build A's placement),2310 x 1540,96,60064,1.023 (global route),not recorded,+0.095,0,+0.051,0,not routed,buf_8 leaves and the SRAM tap window kept inside the skew goal; clk_core skew 0.500 ns at global route (A 0.572; C 0.672)
 2026-12-25-third-closing-d,7d1d4a5,6_final GDS and whole sign-off,2310 x 1540,96,60064,1.024 (routed),54.5,+0.317,0,+0.009,0,0,SIGNOFF PASS (29 checks) from one make on an empty build folder; every project check passes; clk_core skew 0.535 ns
 2026-12-25-release-1-1-eco,63e18fa,6_final GDS and whole sign-off of both releases (release 1.0 stages to 5_4 from a clean build at 1b361a1),2310 x 1540,96,59781,1.024 (routed),54.5,+0.317,0,+0.009,not reported by the incremental router,0,"release 1.1 ECO on build D: SIGNOFF PASS on baghlan_bf (29 checks) and baghlan_bf_resync (30, frozen: 12 cells added, 13 removed, 0 moved, 47 nets routed again); every project check passes on both databases; double-pulse bench and divider-phase pairs fail on 1.0 and pass on 1.1"
+2026-12-26-release-1-1-clean-build,7d4e1b1,6_final GDS and whole sign-off of both releases from an empty build folder,2310 x 1540,96,59781,1.024 (routed),54.5,+0.317,0,+0.009,not reported by the incremental router,0,"one make signoff from an empty build folder, 169 min: SIGNOFF PASS on baghlan_bf (29 checks) and baghlan_bf_resync (30, frozen: 12 added, 13 removed, 0 moved, 47 nets routed again); every project check passes on both databases; final databases equal run E's and build D's"

@@ -26,25 +26,26 @@ Its sources, flow and configuration are those of commit 63e18fa, and the
 README and records that declare it follow that commit. eco/ holds its RTL and
 bench patches, flow/baghlan_bf/resync.mk builds it, and
 signoff/baghlan_bf_resync.toml signs it off with the same locked limits and a
-frozen table (run record "Release 1.1 ECO, 2026-12-25"). One `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` at 63e18fa gave SIGNOFF PASS on both
-configurations (baghlan_bf 29 checks, baghlan_bf_resync 30 with frozen), and
-every project check passed on both databases (the divider-phase
-simulation with all 26 cases on release 1.1's, the single pulses on release
-1.0's). It took 88 minutes. Release 1.0's stages up to its final database
-came from an empty build folder in a clean clone at 1b361a1, whose release
-1.0 flow files are the same, and are byte for byte build D's. That make
-reused them, since each stage reruns only when the content of its inputs
-changes, and rebuilt release 1.0's final stage, whose script gained an input
-variable. A single uninterrupted make from an empty folder at 63e18fa was not
-run, because it takes about three hours.
+frozen table (run record "Release 1.1 ECO, 2026-12-25").
+
+One `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build
+folder, in a clean clone at commit 7d4e1b1 (run F, run record "Release 1.1
+from an empty build folder, 2026-12-26"), built release 1.0 and then release
+1.1 and gave SIGNOFF PASS on both configurations (baghlan_bf 29 checks,
+baghlan_bf_resync 30 with frozen). Every project check passed on both
+databases, the divider-phase simulation with all 26 cases on release 1.1's
+and the single pulses on release 1.0's. It took 169 minutes. Its final
+databases and netlists are byte for byte those of run E, the ECO's first
+sign-off at 63e18fa, and release 1.0's are build D's.
 
 ## Targets and results
 
 Release 1.0's figures are build D's, the start of the ECO. Release 1.1's are
-from the `make signoff` at 63e18fa (run E in the table).
+from the `make signoff` at 63e18fa (run E in the table). Run F at 7d4e1b1
+rebuilt the same databases from an empty folder, so its figures are the
+same.
 
-| target | specification | release 1.0 (build D) | release 1.1 (run E) |
+| target | specification | release 1.0 (build D) | release 1.1 (runs E and F) |
 |---|---|---|---|
 | image time at the beam port | at most 256 core cycles | 256.00 | 256.00 |
 | latency, last sample to last beam word | at most 900 core cycles | 782 | 782 |
@@ -80,7 +81,8 @@ picosecond; where one is lower, the run record gives the cause.
 The records behind these figures are in [runs/](runs/): the table of runs in
 runs/runs.csv, both configurations' sign-off figures in runs/signoff.csv,
 and the run records of the baseline, the shift-mode tree balance, the routed
-ECO, the three closing runs and the release 1.1 ECO.
+ECO, the three closing runs, the release 1.1 ECO and release 1.1's build
+from an empty folder.
 
 ## What is closed and what is open
 
@@ -231,7 +233,8 @@ while the ECO is built and then `signoff run signoff/baghlan_bf_resync.toml`
 whatever the verdicts, the project's own checks on release 1.0's database
 (`make project-checks`, with the divider-phase simulation's single pulses
 only, since release 1.0 fails its pairs) and on release 1.1's (`make
-eco-checks`, every case), and fails if any of them failed:
+eco-checks`, every case), and fails if any of them failed. From an empty
+build folder at eight threads it took 169 minutes (run F):
 
 | check | target | what it measures |
 |---|---|---|
