@@ -234,7 +234,8 @@ whatever the verdicts, the project's own checks on release 1.0's database
 (`make project-checks`, with the divider-phase simulation's single pulses
 only, since release 1.0 fails its pairs) and on release 1.1's (`make
 eco-checks`, every case), and fails if any of them failed. From an empty
-build folder at eight threads it took 169 minutes (run F):
+build folder at eight threads it took 169 minutes (run F). The project's
+own checks are these:
 
 | check | target | what it measures |
 |---|---|---|
