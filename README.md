@@ -203,9 +203,9 @@ placement with its timing, floorplan and scan chain checks (`make ci-flow`),
 `signoff run --early` on the placed database (`make early`), and the
 self-tests of the project's layout and pin order checks (`make
 check-layout-selftest check-pins-selftest`). From a clean checkout with an
-empty HOME it took 17.2 minutes at four threads on this project's machine
-(commit fb775e9, beside a sign-off run), of which the release 1.1 bench took
-about one minute.
+empty HOME it took 14.3 minutes at four threads on this project's machine,
+with nothing else running (commit ec15c90), of which the release 1.1 bench
+took 44 s.
 
 Release 1.0's design is built with `make final`: synthesis, scan, floorplan
 with the pin order of flow/baghlan_bf/pin_order.txt, placement, clock trees
