@@ -242,6 +242,7 @@ power-sources: $(B)/2_2_floorplan.odb
 # Layout, clock and crossing checks read the final database, SPEF and GDS; the netlist simulations
 # read 6_final.v. Each has a self-test that feeds it a damaged input.
 include flow/baghlan_bf/resync.mk
+include flow/baghlan_bf/power.mk
 include checks/layout.mk
 include checks/pins.mk
 include checks/netlist.mk
@@ -255,18 +256,20 @@ check-selftest: check-layout-selftest check-pins-selftest check-netlist-selftest
 
 # Whole sign-off, then the project's own checks
 # Release 1.0's database is built first. Its sign-off then runs while the release 1.1 ECO is built
-# on it and signed off, and the project's checks run on both databases whatever the verdicts.
-# Release 1.0 fails the divider-phase pairs of pulses, the fault that release 1.1 mends, so its
-# database runs the single pulses only.
-# make fails if any of them failed. SIGNOFF_FLAGS=--record records the figures in runs/signoff.csv.
+# on it, and release 1.1's sign-off while the release 1.2 power ECO is built on release 1.1. The
+# project's checks run on all three databases whatever the verdicts. Release 1.0 fails the
+# divider-phase pairs of pulses, the fault that release 1.1 mends, so its database runs the single
+# pulses only. make fails if any of them failed. SIGNOFF_FLAGS=--record records the figures in
+# runs/signoff.csv.
+SIGNOFF_RUNS := $(DESIGN) $(ECO) $(POWER) project-checks eco-checks power-checks
+
 signoff: $(B)/6_final.odb $(B)/6_final.gds
-	$(MAKE) -j2 signoff-release-1.0 eco-signoff
+	$(MAKE) -j3 signoff-release-1.0 eco-signoff power-signoff
 	$(MAKE) -k -j3 project-checks DIVIDER_CASES=single; echo $$? > $(BUILD)/signoff/project-checks.status
 	$(MAKE) -k eco-checks; echo $$? > $(BUILD)/signoff/eco-checks.status
-	@for run in $(DESIGN) $(ECO) project-checks eco-checks; do \
-		echo "$$run: exit $$(cat $(BUILD)/signoff/$$run.status)"; done
-	@exit $$(cat $(BUILD)/signoff/$(DESIGN).status $(BUILD)/signoff/$(ECO).status \
-		$(BUILD)/signoff/project-checks.status $(BUILD)/signoff/eco-checks.status | sort -n | tail -1)
+	$(MAKE) -k power-checks; echo $$? > $(BUILD)/signoff/power-checks.status
+	@for run in $(SIGNOFF_RUNS); do echo "$$run: exit $$(cat $(BUILD)/signoff/$$run.status)"; done
+	@exit $$(cat $(foreach run,$(SIGNOFF_RUNS),$(BUILD)/signoff/$(run).status) | sort -n | tail -1)
 
 .PHONY: signoff-release-1.0
 signoff-release-1.0: $(B)/6_final.odb $(B)/6_final.gds

@@ -1,8 +1,8 @@
 # Hand-off views for chip integration, each read back once, and their self-test
 
-# The views follow the latest release, 1.1, whose database the ECO writes. VIEWS_BUILD=build/baghlan_bf
-# gives release 1.0's.
-VIEWS_BUILD ?= $(E)
+# The views follow the latest release, 1.2, whose database the power ECO writes.
+# VIEWS_BUILD=build/baghlan_bf_resync gives release 1.1's and VIEWS_BUILD=build/baghlan_bf release 1.0's.
+VIEWS_BUILD ?= $(W)
 VIEWS_DIR = $(VIEWS_BUILD)/views
 VIEWS_ODB ?= $(VIEWS_BUILD)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_BUILD)/6_final.gds
