@@ -46,11 +46,12 @@ final: $(B)/6_final.odb $(B)/6_final.gds
 # A stage reruns only when the content of what it reads has changed. Each key is a hash of its
 # inputs' contents, not their paths, so a build folder can be copied, and is rewritten only when that
 # hash differs, so a touched but unchanged file, or a stage
-# that wrote the same result again, stops the rebuild there.
+# that wrote the same result again, stops the rebuild there. Each make writes its own temporary
+# file, so the checks' makes can rehash the same keys side by side.
 define stage_key
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@next=$@.next.$$$$; sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 | sha256sum > $$next; \
+		if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 endef
 
 # Each tool run logs to its own file and adds its time to runtimes.log.
@@ -257,7 +258,7 @@ check-selftest: check-layout-selftest check-pins-selftest check-netlist-selftest
 # Whole sign-off, then the project's own checks
 # Release 1.0's database is built first. Its sign-off then runs while the release 1.1 ECO is built
 # on it, and release 1.1's sign-off while the release 1.2 power ECO is built on release 1.1. The
-# project's checks run on all three databases whatever the verdicts. Release 1.0 fails the
+# project's checks then run on all three databases side by side, whatever the verdicts. Release 1.0 fails the
 # divider-phase pairs of pulses, the fault that release 1.1 mends, so its database runs the single
 # pulses only. make fails if any of them failed. SIGNOFF_FLAGS=--record records the figures in
 # runs/signoff.csv.
@@ -265,9 +266,11 @@ SIGNOFF_RUNS := $(DESIGN) $(ECO) $(POWER) project-checks eco-checks power-checks
 
 signoff: $(B)/6_final.odb $(B)/6_final.gds
 	$(MAKE) -j3 signoff-release-1.0 eco-signoff power-signoff
-	$(MAKE) -k -j3 project-checks DIVIDER_CASES=single; echo $$? > $(BUILD)/signoff/project-checks.status
-	$(MAKE) -k eco-checks; echo $$? > $(BUILD)/signoff/eco-checks.status
-	$(MAKE) -k power-checks; echo $$? > $(BUILD)/signoff/power-checks.status
+	{ $(MAKE) -k -j3 project-checks DIVIDER_CASES=single > $(BUILD)/signoff/project-checks.log 2>&1; \
+		echo $$? > $(BUILD)/signoff/project-checks.status; } & \
+	{ $(MAKE) -k eco-checks > $(BUILD)/signoff/eco-checks.log 2>&1; echo $$? > $(BUILD)/signoff/eco-checks.status; } & \
+	{ $(MAKE) -k power-checks > $(BUILD)/signoff/power-checks.log 2>&1; echo $$? > $(BUILD)/signoff/power-checks.status; } & \
+	wait; cat $(BUILD)/signoff/project-checks.log $(BUILD)/signoff/eco-checks.log $(BUILD)/signoff/power-checks.log
 	@for run in $(SIGNOFF_RUNS); do echo "$$run: exit $$(cat $(BUILD)/signoff/$$run.status)"; done
 	@exit $$(cat $(foreach run,$(SIGNOFF_RUNS),$(BUILD)/signoff/$(run).status) | sort -n | tail -1)
 

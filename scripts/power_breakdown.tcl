@@ -28,7 +28,7 @@ if {$session eq "power"} {
         set group combinational
         if {[string match RM_* $cell]} {
             set group macro
-        } elseif {[regexp {^sg13g2_(s?df|dl)} $cell]} {
+        } elseif {[regexp {^sg13g2_(s?df|dl[lh])} $cell]} {
             set group register
         } else {
             set pin [output_pin $inst]

@@ -12,16 +12,19 @@ synth = "build/baghlan_bf_resync/1_synth.v"
 odb = "build/baghlan_bf_power/$odb_stage.odb"
 gds = "build/baghlan_bf_power/6_final.gds"
 
-# Only sizes change, and delay cells where hold needs one. No cell moves or goes.
+# Only sizes change, and delay cells where hold needs one. No cell moves, and one buffer goes.
 [frozen]
 start = "build/baghlan_bf_resync/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "placement"]
+except = ["hold24687"]
+reason = "hold buffer on scan_in[7], removed because the later clk_core mean left its functional-mode path below release 1.1's setup slack, with shift-mode hold to spare"
 
 # Goals, set before the first ECO run from the breakdown of release 1.1 (run record "Power
 # breakdown of release 1.1, 2026-12-26"). Power: 72.04 mW less the 6.5 mW that the leaf sizes
 # took off in that breakdown's estimate, with 1.5 mW left for the routed wires and the new workload
 # simulation. Resized: the 896 candidate leaves at most. Added: delay cells for a few hold
-# endpoints. Rerouted: each resized leaf's two nets, about 1,000, and as many neighbors again.
+# endpoints. Removed: the hold buffer on scan_in[7], added after attempt 1 (run record "Release 1.2
+# power ECO, 2026-12-26"). Rerouted: each resized leaf's two nets, about 1,000, and as many neighbors again.
 [[goal]]
 figure = "power_mw"
 max = 67.0
@@ -40,7 +43,7 @@ max = 20
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 1
 
 [[goal]]
 figure = "nets_rerouted"

@@ -2,6 +2,7 @@
 # Each leaf in the list takes its new size in place. The cell keeps its origin and orientation, so
 # no cell moves, and the nets on its pins lose their wires for the incremental router.
 source [file join [file dirname [info script]] .. lib open.tcl]
+source $::env(FLOW_DIR)/power.tcl
 
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
@@ -38,6 +39,30 @@ while {[gets $sizes line] >= 0} {
     incr resized
 }
 close $sizes
+
+# Buffers that the later clock leaves make needless
+# A removed buffer's loads join its input net, and its output net goes with it.
+foreach name $eco_power_removed_buffers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "instance $name not found"
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    if {[llength [$output getBTerms]]} {
+        error "$name drives a port"
+    }
+    dict unset touched [$output getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    dict set touched [$input getName] $input
+    puts "buffer removed: $name, its loads now on [$input getName]"
+}
 
 foreach net [dict values $touched] {
     set wire [$net getWire]

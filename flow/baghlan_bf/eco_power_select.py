@@ -82,24 +82,22 @@ for leaf, members in sorted(leaves.items()):
             break
         refused[(size, reason)] += 1
 
-# A leaf that keeps its size but has a sink near the tree's earliest arrival keeps its siblings
-# too, since smaller siblings unload the parent net and would bring that sink earlier still.
+# A net that drives a sink near the tree's earliest arrival, or drives that sink's leaf, keeps the
+# size of every leaf on it, since smaller leaves unload the net and would bring that sink earlier.
 parent_of = {}
+early = set()
 for path, rows in sessions.items():
     for row in rows:
-        if "parent" in row:
-            parent_of[row["driver"]] = row["parent"]
-early = set()
-for leaf, members in leaves.items():
-    if choice[leaf] is not None:
-        continue
-    for path, row in members:
+        parent_of[row["driver"]] = row["parent"]
         arrival = number(row["arrival"])
-        if arrival is not None and arrival < window[path][0] + args.min_margin:
-            early.add(parent_of.get(leaf, ""))
+        if (CORE_TREE.search(row["driver"]) and not DIVIDER.match(row["sink"]) and arrival is not None
+                and arrival < window[path][0] + args.min_margin):
+            early.add(row["driver"])
+            early.add(row["parent"])
+early.discard("")
 kept_for_siblings = 0
 for leaf in leaves:
-    if choice[leaf] is not None and parent_of.get(leaf, "") in early and parent_of.get(leaf, ""):
+    if choice[leaf] is not None and parent_of.get(leaf) in early:
         choice[leaf] = None
         kept_for_siblings += 1
 
@@ -114,6 +112,6 @@ for size in args.sizes + [None]:
     print(f"  {size or 'kept'}: {counts[size]}")
 for (size, reason), count in sorted(refused.items()):
     print(f"  refused {size}: {reason} {count}")
-print(f"  kept beside an early sink: {kept_for_siblings}")
+print(f"  kept on a net that drives an early sink: {kept_for_siblings} ({len(early)} nets)")
 for path, (low, high) in window.items():
     print(f"  window {path}: {low:.3f} to {high:.3f} ns")

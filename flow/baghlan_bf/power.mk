@@ -18,18 +18,19 @@ define power_run
 		echo "$(1) $$SECONDS s" >> $(W)/runtimes.log
 endef
 
-# $(call power_sessions,SCRIPT,IN,PARASITICS,NAME) runs SCRIPT once for each mode and corner on IN
-# with sign-off's parasitics. Each session writes $(W)/NAME.MODE.CORNER.* beside its log.
+# $(call power_sessions,SCRIPT,IN,SESSIONS,SPEF,NAME) runs SCRIPT side by side for each MODE.CORNER of
+# SESSIONS on IN, with the parasitics SPEF, in which % stands for the kit's name of the corner. Each
+# session writes $(W)/NAME.MODE.CORNER.* beside its log.
 define power_sessions
-	@for session in $(POWER_SESSIONS); do \
+	@for session in $(3); do \
 		mode=$${session%.*}; corner=$${session#*.}; \
 		spef=$$(for pair in $(POWER_SPEF_NAMES); do test $${pair%%:*} = $$corner && echo $${pair#*:}; done); \
 		env BUILD_DIR=$(W) THREADS=$(POWER_THREADS) MODE=$$mode CORNER=$$corner ECO_IN=$(2) \
-			ECO_SPEF=$(3)/parasitics/$$spef.spef PROBE_OUT=$(W)/$(4).$$session.tsv \
-			$(OPENROAD) $(1) > $(W)/$(4).$$session.log 2>&1 & pids="$$pids $$!"; \
+			ECO_SPEF=$(subst %,$$spef,$(4)) PROBE_OUT=$(W)/$(5).$$session.tsv \
+			$(OPENROAD) $(1) > $(W)/$(5).$$session.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	if [ $$status -ne 0 ]; then grep -l -E '^Error|^\[ERROR' $(W)/$(4).*.log; echo "$(POWER): $(4) failed"; exit 1; fi
+	if [ $$status -ne 0 ]; then grep -l -E '^Error|^\[ERROR' $(W)/$(5).*.log; echo "$(POWER): $(5) failed"; exit 1; fi
 endef
 
 # Start: release 1.1's final database and sign-off's parasitics of it
@@ -43,47 +44,53 @@ $(W)/8_0_start.odb: $(W)/8_0_start.key
 
 # Leaf sizes
 # Every mode and corner is probed side by side, and the selection reads all six tables.
-$(W)/8_1_power_leaves.key: $(W)/8_0_start.odb $(FLOW_DIR)/eco_power_probe.tcl $(FLOW_DIR)/eco_power_select.py \
+$(W)/8_1_power_leaves.key: $(W)/8_0_start.odb $(E)/6_final.spef $(FLOW_DIR)/eco_power_probe.tcl $(FLOW_DIR)/eco_power_select.py \
 		$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/power.tcl $(FLOW_DIR)/power.mk $(SDC) constraints/shift.sdc $(SETUP) FORCE
 	$(stage_key)
 
 $(W)/8_1_power_leaves.txt: $(W)/8_1_power_leaves.key
 	@echo "$(POWER): 8_1_power_probe"
-	$(call power_sessions,$(FLOW_DIR)/eco_power_probe.tcl,$(W)/8_0_start.odb,$(POWER_START_PARASITICS),8_1_power_probe)
+	$(call power_sessions,$(FLOW_DIR)/eco_power_probe.tcl,$(W)/8_0_start.odb,$(POWER_SESSIONS),$(POWER_START_PARASITICS)/parasitics/%.spef,8_1_power_probe)
+	$(call power_sessions,$(FLOW_DIR)/eco_power_probe.tcl,$(W)/8_0_start.odb,func.slow shift.slow,$(E)/6_final.spef,8_1_power_probe_nominal)
 	python3 $(FLOW_DIR)/eco_power_select.py $(foreach session,$(POWER_SESSIONS),$(W)/8_1_power_probe.$(session).tsv) \
+		$(W)/8_1_power_probe_nominal.func.slow.tsv $(W)/8_1_power_probe_nominal.shift.slow.tsv \
 		--sizes $(POWER_LEAF_SIZES) --setup-floor $(POWER_SETUP_FLOOR) --hold-floor $(POWER_HOLD_FLOOR) \
 		--skew-margin $(POWER_SKEW_MARGIN) --min-margin $(POWER_MIN_MARGIN) --out $@ | tee $(W)/8_1_power_leaves.rpt
 
 # Selection floors
 # Release 1.1 signed off at +0.317 ns of setup and +0.009 ns of hold. A sink's own slack must stay
 # 30 ps and 20 ps above those after its leaf shrinks, which leaves room for the routed wires and
-# for the earlier clock of the siblings on an unloaded parent net (7 ps at most in the probe). No
-# sink may end within 10 ps of the tree's latest, and a leaf with a sink within 15 ps of the tree's
-# earliest keeps its siblings' size.
+# for the earlier clock of the siblings on an unloaded parent net (7 ps at most in the probe). The
+# project's clock check reads the flow's nominal extraction, where the first attempt's tree came out
+# 8 ps later at its latest sink and 6 ps earlier at its earliest, so the slow corner is probed on
+# both extractions. No sink may end within 25 ps of the tree's latest, and a net that drives a sink
+# within 25 ps of the tree's earliest keeps its leaves' size.
 POWER_LEAF_SIZES := sg13g2_buf_2 sg13g2_buf_4
 POWER_SETUP_FLOOR := 0.347
 POWER_HOLD_FLOOR := 0.029
-POWER_SKEW_MARGIN := 0.010
-POWER_MIN_MARGIN := 0.015
+POWER_SKEW_MARGIN := 0.025
+POWER_MIN_MARGIN := 0.025
 
 # Resize, then fill and route the touched nets
-$(W)/8_2_power_edit.key: $(W)/8_1_power_leaves.txt $(W)/8_0_start.odb $(FLOW_DIR)/eco_power.tcl $(SETUP) FORCE
+$(W)/8_2_power_edit.key: $(W)/8_1_power_leaves.txt $(W)/8_0_start.odb $(FLOW_DIR)/eco_power.tcl $(FLOW_DIR)/power.tcl \
+		$(SETUP) FORCE
 	$(stage_key)
 
 $(W)/8_2_power_edit.odb: $(W)/8_2_power_edit.key
-	$(call power_run,8_2_power_edit,env BUILD_DIR=$(W) ECO_IN=$(W)/8_0_start.odb ECO_LIST=$(W)/8_1_power_leaves.txt \
+	$(call power_run,8_2_power_edit,env BUILD_DIR=$(W) FLOW_DIR=$(FLOW_DIR) ECO_IN=$(W)/8_0_start.odb ECO_LIST=$(W)/8_1_power_leaves.txt \
 		ECO_OUT=$@ $(OPENROAD) $(FLOW_DIR)/eco_power.tcl)
 
-$(W)/8_3_power_route.key: $(W)/8_2_power_edit.odb $(LIB_DIR)/eco_route.tcl $(SETUP) FORCE
+$(W)/8_3_power_route.key: $(W)/8_2_power_edit.odb $(FLOW_DIR)/eco_power_route.tcl $(SETUP) FORCE
 	$(stage_key)
 
 $(W)/8_3_power_route.odb: $(W)/8_3_power_route.key
 	$(call power_run,8_3_power_route,env BUILD_DIR=$(W) ROUTE_IN=$(W)/8_2_power_edit.odb ROUTE_OUT=$@ \
-		ROUTE_REPORT=$(W)/8_3_power_route $(OPENROAD) $(LIB_DIR)/eco_route.tcl)
+		ROUTE_REPORT=$(W)/8_3_power_route $(OPENROAD) $(FLOW_DIR)/eco_power_route.tcl)
 
 # Timing on sign-off's parasitics, a session for each mode and corner, each on the last one's
 # database. Fill and routing follow only if a session took the fill out.
-$(W)/8_4_power_timing.key: $(W)/8_3_power_route.odb $(FLOW_DIR)/eco_power_timing.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/power.tcl \
+$(W)/8_4_power_timing.key: $(W)/8_3_power_route.odb $(FLOW_DIR)/eco_power_timing.tcl $(FLOW_DIR)/eco_power_route.tcl \
+		$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/power.tcl \
 		$(SDC) constraints/shift.sdc $(SETUP) signoff/$(POWER).toml FORCE
 	$(stage_key)
 
@@ -103,7 +110,7 @@ $(W)/8_4_power_timing.odb: $(W)/8_4_power_timing.key
 	@if grep -q 'fill removed, route again' $(W)/8_4_power_timing.*.log; then \
 		echo "$(POWER): 8_4_power_timing route"; \
 		env BUILD_DIR=$(W) ROUTE_IN=$(W)/8_4_power_timing.in.odb ROUTE_OUT=$@ ROUTE_REPORT=$(W)/8_4_power_timing \
-			$(OPENROAD) $(LIB_DIR)/eco_route.tcl > $(W)/8_4_power_route.log 2>&1 || { tail -20 $(W)/8_4_power_route.log; exit 1; }; \
+			$(OPENROAD) $(FLOW_DIR)/eco_power_route.tcl > $(W)/8_4_power_route.log 2>&1 || { tail -20 $(W)/8_4_power_route.log; exit 1; }; \
 	else \
 		cp $(W)/8_3_power_route.odb $@; \
 	fi

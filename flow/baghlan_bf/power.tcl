@@ -8,3 +8,11 @@ set eco_power_leaf_sizes {sg13g2_buf_4 sg13g2_buf_2}
 # Release 1.1 left fast-corner hold at +0.009 ns, which the power ECO must not lower. Its timing
 # stage mends an endpoint below this floor with a delay cell.
 set eco_power_hold_floor 0.012
+
+# The port budgets of scan_in and div_sync count from clk_core's mean arrival at its registers,
+# which the smaller leaves move about 0.05 ns later at the slow corner. scan_in[7] feeds
+# u_register_port's first flop of chain 7, a clk_reg flop bounded by one core period in the
+# functional mode, and that path fell from +0.317 to +0.212 ns with the leaves alone. Its hold
+# buffer at the port keeps +0.14 ns of shift-mode hold at the fast corner, so it goes, which gives
+# back +0.35 ns in the functional mode and leaves about +0.09 ns of hold.
+set eco_power_removed_buffers {hold24687}

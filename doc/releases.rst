@@ -1,0 +1,186 @@
+Release notes
+=============
+
+Baghlan-BF is handed to chip integration as numbered releases. Release 1.0 was
+built from the frozen RTL, and every later release is an ECO on the last
+one's final database, so rtl/, tb/ and the flow up to 6_final stay release
+1.0's and ``make final`` keeps rebuilding it. Each ECO has its own make
+fragment, its own sign-off configuration with the same locked limits and a
+frozen table, and its own targets. A release is named by its commit.
+
+Release 1.2, power ECO
+----------------------
+
+Release 1.2 lowers the workload power of release 1.1 by giving the clk_core
+tree's leaf buffers a smaller size, in place, on release 1.1's final database.
+Its sources are release 1.1's, unchanged: no RTL or bench patch, no logic
+change and no cell moved. flow/baghlan_bf/power.mk builds it, and
+signoff/baghlan_bf_power.toml signs it off.
+
+The breakdown of release 1.1 (run record "Power breakdown of release 1.1,
+2026-12-26") found 47.9% of the 71.7 mW in the 6,418 scan flops, all already
+at the smallest size, and 30.4% in the clk_core tree. The tree's 896 leaves
+were buf_8, each driving up to eight clock pins on a short net, and 896 buf_8
+took 12.5 mW. The combinational cells that have a smaller size take 1.9 mW
+in all, so resizing them could give at most a small part of that.
+
+The ECO probes every clk_core leaf at buf_4 and at buf_2 in each mode and
+corner on sign-off's parasitics of release 1.1, and keeps a leaf's size
+wherever a sink would come within 10 ps of the tree's latest arrival, or a
+register's own setup or hold slack would fall within 30 ps or 20 ps of
+release 1.1's worst (flow/baghlan_bf/eco_power_select.py). The chosen leaves
+are resized in place, their nets are routed again and the fill is redone,
+and the result is timed in both modes at the slow, typical and fast corners
+on sign-off's parasitics, with a delay cell at any endpoint below a hold
+floor of +0.012 ns.
+
+Status and figures: see the README's targets table and the run record
+"Release 1.2 power ECO, 2026-12-26".
+
+Release 1.1, resynchronization ECO
+----------------------------------
+
+Release 1.1 is an ECO on release 1.0's final database for what a second
+div_sync does during a resynchronization (the design review, R-16 to R-22).
+Its sources, flow and configuration are those of commit 63e18fa. eco/ holds
+its RTL and bench patches, flow/baghlan_bf/resync.mk builds it, and
+signoff/baghlan_bf_resync.toml signs it off (run record "Release 1.1 ECO,
+2026-12-25").
+
+In release 1.0 a second div_sync within 12 core cycles of a phase-changing one
+could release the datapath in the wrong phase. Release 1.1 restarts the
+resynchronization on any pulse before the divider load and after it only on
+a disagreeing pulse. It also removes the thirteen clk_core delay buffers that
+drove nothing in release 1.0. The double pulse is tested by the bench run
+test=double_sync, which fails on release 1.0's RTL and passes on release
+1.1's RTL and on both of its netlists, and by the divider-phase simulation's
+16 pairs, which pass on release 1.1's final netlist at zero delay and at the
+slow and fast corners.
+
+One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty build
+folder, in a clean clone at commit 7d4e1b1 (run F, run record "Release 1.1
+from an empty build folder, 2026-12-26"), built release 1.0 and then release
+1.1 and gave SIGNOFF PASS on both configurations (baghlan_bf 29 checks,
+baghlan_bf_resync 30 with frozen: 12 cells added, 13 removed, 0 moved, 47
+nets routed again). Every project check passed on both databases. It took
+169 minutes, and its final databases and netlists are byte for byte those of
+run E, the ECO's first sign-off at 63e18fa.
+
+``make views`` built every view from release 1.1's database and read each back
+(LEF 160 pins and 223 shapes, each Liberty model 157 timing groups and 313
+arcs, the SDC's 168 and 162 object queries all matched, SPEF 72,716 of 72,908
+nets annotated, the rest without loads), and ``signoff run
+signoff/baghlan_bf_resync.toml --release`` on the same database gave SIGNOFF
+PASS (31 checks) with the kit's main DRC rules only, as a release run over
+10,000 cells takes them (run E).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit d865dbf. Its RTL, constraints and flow are those of
+commit 7d1d4a5, and its database is build D of the third closing run (run
+record "Third closing run, 2026-12-25"): SIGNOFF PASS, every project check
+passing, and ``signoff run signoff/baghlan_bf.toml --release`` passing too.
+
+The RTL was frozen at commit b99f8e7. One change followed, commit a125296,
+for the specification's launch rule: beam_output's written_pointer and
+entries, and control_registers' antenna_count, could change at a divided
+clock's rising edge, which the bench's launch-rule probe showed. The outline
+is frozen with the RTL: die 2361.12 x 1591.38 um, core 2310.24 x 1538.46 um.
+
+Figures of releases 1.0 and 1.1
+-------------------------------
+
+Release 1.0's figures are build D's. Release 1.1's are from the ``make
+signoff`` at 63e18fa (run E); run F at 7d4e1b1 rebuilt the same databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.0 (build D)
+     - release 1.1 (runs E and F)
+   * - bench runs on RTL and on both netlists
+     - all pass
+     - 16 of 16 items, gate simulation 22 of 22
+     - 17 of 17 items with test=double_sync, gate simulation 24 of 24
+   * - double div_sync, spacings 1 to 13
+     - the release follows the pulse that set the phase
+     - fails test=double_sync and 12 of the 16 divider-phase pairs
+     - passes both
+   * - mutants
+     - 26 of 30 and 14 of 20
+     - 28 of 30 and 20 of 20
+     - 28 of 30 and 20 of 20
+   * - line and branch coverage
+     - 90%
+     - 99.7% and 98.9%
+     - 99.8% and 99.1%
+   * - frozen against the start
+     - no cell moved
+     - none set
+     - 12 cells added, 13 removed, 0 moved, 47 nets routed again
+   * - size
+     - about 31,000 cells planned
+     - 60,064 logic cells after synthesis
+     - 59,781 after synthesis of the patched copy
+   * - setup and hold, every mode and corner
+     - met
+     - +0.317 ns (func, slow) and +0.009 ns (fast)
+     - +0.317 ns and +0.009 ns
+   * - clk_core skew, insertion
+     - 0.6 ns, 3.0 ns
+     - 0.535 ns, 2.629 ns
+     - 0.534 ns, 2.629 ns
+   * - power, workload, typical corner
+     - none set
+     - 72.4 mW, 22.6 mW of it in the clock
+     - 72.0 mW, 22.2 mW of it in the clock
+   * - static IR drop
+     - 3% per rail
+     - VDD 0.14%, VSS 0.13%
+     - VDD 0.12%, VSS 0.11%
+
+Known weaknesses
+----------------
+
+These were found while testing and are not mended. Release 1.2 changes none
+of them.
+
+* In test mode an rst_n pulse shorter than the specification's 8 test_clk
+  edges during a register read makes the core perform the read twice, and the
+  port answers the next two accesses with the data of the one before (the
+  design review, R-14). The bench applies exactly 8 edges in every cycle of a
+  transfer and reads a different address after it. The one-edge case is seen
+  only by a probe.
+* A div_sync sampled in the first four core edges after rst_n rises is lost
+  (R-20). The specification and the integration notes ask for the fifth edge
+  or later, and the bench never sends one earlier.
+* A resynchronization that ends in the cycle after rst_n is sampled low
+  releases the datapath and raises ports_open for one cycle before the core
+  reset asserts (R-21). No test covers it.
+* On release 1.0 the double-pulse fault changed no beam value in the bench,
+  even with four images after each pair, because the early release moves the
+  gridder's lookups by one cycle only. The bench catches it by the reopening
+  time of ant_ready, by the closed ports and by RESYNC_COUNT.
+* The hold from the next edge after a pulse at edge 1 or 2 of a
+  resynchronization (R-17) is not seen at the ports, which are closed by
+  then. The divider-phase simulation sees it at the datapath release
+  register.
+* The Liberty models of the views carry no arcs for the ant_*, beam_*,
+  scan_en, test_clk and test_mode ports, because the divided clocks start
+  inside the block. Those interfaces must be timed flat (the integration
+  notes, section Views).
+* ``make final`` builds release 1.0 with the clk_core delay buffers that drive
+  nothing. Release 1.1 removes them.
+* Release 1.1's fast-corner hold is met by only 0.009 ns in both modes
+  (u_image_store/bank_a_write_data[26] to u_image_bank1 A_DIN[26]).
+* Release 1.1's clk_core skew of 0.534 ns leaves 0.066 ns to the target, and
+  u_beam_table's clock pin found no tap in its window, so it stays on its own
+  leaf.
+* Two mutants survive with written reasons: gridder queue_data and
+  column_pass image_complete_channel_zero without reset, both read only
+  behind their valid flags.
+* The launch-rule and gated-clock probes reach inside the design, so they run
+  in ``make bench`` (and CI), not in sign-off's bench.
