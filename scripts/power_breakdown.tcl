@@ -14,8 +14,8 @@ proc output_pin {inst} {
 
 if {$session eq "power"} {
     read_corners typical
-    read_mode_sdc func
     read_spef $::env(SPEF)
+    read_mode_sdc func
     namespace eval ::so {}
     source $::env(ACTIVITY)
     report_power
@@ -44,8 +44,8 @@ if {$session eq "power"} {
     close $out
 } else {
     read_corners slow
-    read_mode_sdc $::env(MODE)
     read_spef $::env(SPEF)
+    read_mode_sdc $::env(MODE)
     report_worst_slack -max -digits 3
 
     set out [open $::env(OUT) w]

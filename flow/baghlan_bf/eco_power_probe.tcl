@@ -9,9 +9,11 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 read_db $::env(ECO_IN)
 read_corners $corner
+# The parasitics come first, as in sign-off, because the SDC places each port budget at the
+# register nearest the mean clock arrival, and that register is chosen when the SDC is read.
+read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_mode_sdc $mode
-read_spef $::env(ECO_SPEF)
 source $::env(FLOW_DIR)/eco.tcl
 source $::env(FLOW_DIR)/power.tcl
 

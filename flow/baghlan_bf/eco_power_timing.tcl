@@ -9,12 +9,16 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 read_db $::env(ECO_IN)
 read_corners $corner
+# The parasitics come first, as in sign-off, because the SDC places each port budget at the
+# register nearest the mean clock arrival, and that register is chosen when the SDC is read.
+# Read after the SDC, the first attempts timed scan_in[7] against another register and missed a
+# shift-mode hold that sign-off found.
+read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_mode_sdc $mode
 source $::env(FLOW_DIR)/eco.tcl
 source $::env(FLOW_DIR)/power.tcl
 set_dont_use $dont_use_cells
-read_spef $::env(ECO_SPEF)
 
 set label "power $mode $corner"
 proc figures {when} {

@@ -13,6 +13,10 @@ set eco_power_hold_floor 0.012
 # which the smaller leaves move about 0.05 ns later at the slow corner. scan_in[7] feeds
 # u_register_port's first flop of chain 7, a clk_reg flop bounded by one core period in the
 # functional mode, and that path fell from +0.317 to +0.212 ns with the leaves alone. Its hold
-# buffer at the port keeps +0.14 ns of shift-mode hold at the fast corner, so it goes, which gives
-# back +0.35 ns in the functional mode and leaves about +0.09 ns of hold.
-set eco_power_removed_buffers {hold24687}
+# buffer at the port goes, which gives back +0.35 ns. In shift mode the same path then misses hold
+# by 0.005 ns at the slow corner, where its budget counts from the half tree and the register
+# sits on the reg tree, the latest of the four trees by 0.13 ns. The last stage of the reg tree's
+# test_clk delay chain goes too, which brings that tree to the others' mean arrival and gives the
+# path +0.13 ns. At the fast corner that leaves the reg tree's request level 0.012 ns short of hold
+# at u_request_sync, which the timing stage mends with a delay cell.
+set eco_power_removed_buffers {hold24687 u_clock_reset/u_reg_mux/reg_test_delay_1123865}
