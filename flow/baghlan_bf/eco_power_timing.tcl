@@ -63,10 +63,12 @@ foreach end $ends {
 }
 
 # New cells take free sites, every start cell locked
+# insert_buffer puts a new cell in the hierarchy of the pin it drives, so its name carries that
+# instance's path.
 if {$mended} {
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [string match power_hold_* [$inst getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED" || [string match *power_hold_* [$inst getName]]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -75,7 +77,7 @@ if {$mended} {
         $inst setPlacementStatus PLACED
     }
     foreach inst [$block getInsts] {
-        if {![string match power_hold_${tag}_* [$inst getName]]} continue
+        if {![string match *power_hold_${tag}_* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
