@@ -23,8 +23,18 @@ resynchronization (section div_sync and the divided clocks), adds twelve
 gates beside u_clock_reset near the southwest corner and removes thirteen
 clk_core delay buffers that drove nothing. Pins, outline, placement and every
 other cell stay as in release 1.0, and its slack, clock and drop figures
-differ from build D's by a few picoseconds at most, as that record lists. The
-hand-off views of ``make views`` come from release 1.1's database.
+differ from build D's by a few picoseconds at most, as that record lists.
+
+Release 1.2 is a power ECO on release 1.1's database (run record "Release
+1.2 power ECO, 2026-12-26"). It gives 789 of the clk_core tree's leaf buffers
+a smaller size in place, removes the hold buffer on scan_in[7] and one stage
+of the reg tree's test_clk delay chain, and adds one delay cell at
+u_control_registers/u_request_sync and two antenna diodes. The logic, pins,
+outline and every cell's place stay as in release 1.1. The workload power
+falls from 72.0 to 66.3 mW at the typical corner, and the clock figures that
+the chip sees (insertion delay, skew within each domain) are release 1.1's
+within a picosecond. The hand-off views of ``make views`` come from release
+1.2's database.
 
 Clocks
 ------
@@ -171,11 +181,23 @@ the block's clock pins:
      - 1.095
      - 0.316
 
+Release 1.2's smaller clk_core leaves and its shorter test_clk delay chain
+move two of these means. In release 1.2 (its sign-off on the working build
+folder, in the run
+record "Release 1.2 power ECO, 2026-12-26") clk_core's mean is 2.395, 1.560
+and 1.092 ns, and test_clk's is 2.484, 1.602 and 1.108 ns, at the slow,
+typical and fast corners. clk_half, clk_quarter and clk_reg keep the figures
+above within a picosecond. The insertion and skew in the table above also hold
+for release 1.2 within a picosecond, except for the clk_reg tree in shift
+mode, which reaches its registers at 2.534 to 2.550, 1.590 to 1.607 and 1.080
+to 1.096 ns. In shift mode release 1.2's four trees' means lie within 0.022,
+0.084 and 0.111 ns of each other.
+
 The budgets assume that the chip clocks each neighbor's registers at the same
 moment as the block's mean arrival. For clk_core this means that the chip's
 tree should reach the block's clk_core pin earlier than the channelizer's
 and the detection block's register clock pins by the block's mean insertion,
-2.352 ns at the slow corner. A clock tree tool can take this as the pin's
+2.352 ns at the slow corner in release 1.0 and 2.395 ns in release 1.2. A clock tree tool can take this as the pin's
 internal latency. Because clk_half and clk_quarter reach their registers
 within 0.16 ns of clk_core's mean, one balance point serves all three clocks
 of a copy. Both copies and both neighbors must be balanced to the same
@@ -756,8 +778,9 @@ were not analysed.
 
 The limit is 3% of 1.2 V (36 mV) on each rail, from the chip's supply to any
 cell, and the levels' drops add. This is the block's share in the closing
-run, a static analysis at the workload's average power of 72.4 mW (typical
-corner):
+run of release 1.0, a static analysis at the workload's average power of
+72.4 mW (typical corner). Release 1.2 draws 66.3 mW and drops less, as its
+run record gives:
 
 .. list-table::
    :header-rows: 1

@@ -25,14 +25,24 @@ took 12.5 mW. The combinational cells that have a smaller size take 1.9 mW
 in all, so resizing them could give at most a small part of that.
 
 The ECO probes every clk_core leaf at buf_4 and at buf_2 in each mode and
-corner on sign-off's parasitics of release 1.1, and keeps a leaf's size
-wherever a sink would come within 10 ps of the tree's latest arrival, or a
-register's own setup or hold slack would fall within 30 ps or 20 ps of
-release 1.1's worst (flow/baghlan_bf/eco_power_select.py). The chosen leaves
-are resized in place, their nets are routed again and the fill is redone,
-and the result is timed in both modes at the slow, typical and fast corners
-on sign-off's parasitics, with a delay cell at any endpoint below a hold
-floor of +0.012 ns.
+corner on sign-off's parasitics of release 1.1, and at the slow corner on the
+flow's nominal extraction too, and keeps a leaf's size wherever a sink would
+come within 25 ps of its tree's latest arrival or a register's own setup or
+hold slack would fall within 30 ps or 20 ps of release 1.1's worst
+(flow/baghlan_bf/eco_power_select.py). 748 leaves became buf_2 and 41 buf_4.
+The chosen leaves are resized in place, their nets are routed again and the
+fill is redone, and the result is timed in both modes at the slow, typical
+and fast corners on sign-off's parasitics, with a delay cell at any endpoint
+below a hold floor of +0.012 ns.
+
+The smaller leaves move clk_core's mean arrival about 0.05 ns later, and the
+port budgets of scan_in and div_sync count from it. To keep scan_in[7]'s
+functional setup, the ECO removes that port's hold buffer, and to keep the
+same path's shift-mode hold, it removes the last stage of the reg tree's
+test_clk delay chain, which also brings the four trees' means in shift mode
+within 0.022 ns of each other at the slow corner. One delay cell at
+u_control_registers/u_request_sync mends the shift-mode hold that this
+leaves at the fast corner.
 
 Status and figures: see the README's targets table and the run record
 "Release 1.2 power ECO, 2026-12-26".
@@ -145,8 +155,21 @@ signoff`` at 63e18fa (run E); run F at 7d4e1b1 rebuilt the same databases.
 Known weaknesses
 ----------------
 
-These were found while testing and are not mended. Release 1.2 changes none
-of them.
+These were found while testing and are not mended. Release 1.2 adds the
+first three and changes none of the others except the hold margin, as the
+entry says.
+
+* Release 1.2's shift-mode spread of the four trees' means is 0.022 ns at the
+  slow corner (0.180 ns in release 1.1) but 0.084 ns at the typical and
+  0.111 ns at the fast corner (0.054 and 0.053 ns), because the removed
+  test_clk delay stage takes more at the slow corner than the others. The
+  specification sets no target for it.
+* Release 1.2 removes a test_clk delay stage where a faster buffer on
+  scan_in[7] alone would have kept both the functional setup and the
+  shift-mode hold of that path (run record "Release 1.2 power ECO,
+  2026-12-26"). That alternative was not tried.
+* The 369 buf_16 inside the clk_core tree (9.7 mW in release 1.1) keep their
+  size, and no data-path cell is resized. The breakdown gives the reasons.
 
 * In test mode an rst_n pulse shorter than the specification's 8 test_clk
   edges during a register read makes the core perform the read twice, and the
@@ -175,7 +198,9 @@ of them.
 * ``make final`` builds release 1.0 with the clk_core delay buffers that drive
   nothing. Release 1.1 removes them.
 * Release 1.1's fast-corner hold is met by only 0.009 ns in both modes
-  (u_image_store/bank_a_write_data[26] to u_image_bank1 A_DIN[26]).
+  (u_image_store/bank_a_write_data[26] to u_image_bank1 A_DIN[26]). Release
+  1.2's worst is +0.023 ns (u_gridder/cal_write_data[29] to u_cal_table
+  A_DIN[29]).
 * Release 1.1's clk_core skew of 0.534 ns leaves 0.066 ns to the target, and
   u_beam_table's clock pin found no tap in its window, so it stays on its own
   leaf.

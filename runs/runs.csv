@@ -16,3 +16,6 @@ run,commit,stage reached,outline um,BEAMS,cells,cell area mm2,utilization %,clk_
 2026-12-25-third-closing-d,7d1d4a5,6_final GDS and whole sign-off,2310 x 1540,96,60064,1.024 (routed),54.5,+0.317,0,+0.009,0,0,SIGNOFF PASS (29 checks) from one make on an empty build folder; every project check passes; clk_core skew 0.535 ns
 2026-12-25-release-1-1-eco,63e18fa,6_final GDS and whole sign-off of both releases (release 1.0 stages to 5_4 from a clean build at 1b361a1),2310 x 1540,96,59781,1.024 (routed),54.5,+0.317,0,+0.009,not reported by the incremental router,0,"release 1.1 ECO on build D: SIGNOFF PASS on baghlan_bf (29 checks) and baghlan_bf_resync (30, frozen: 12 cells added, 13 removed, 0 moved, 47 nets routed again); every project check passes on both databases; double-pulse bench and divider-phase pairs fail on 1.0 and pass on 1.1"
 2026-12-26-release-1-1-clean-build,7d4e1b1,6_final GDS and whole sign-off of both releases from an empty build folder,2310 x 1540,96,59781,1.024 (routed),54.5,+0.317,0,+0.009,not reported by the incremental router,0,"one make signoff from an empty build folder, 169 min: SIGNOFF PASS on baghlan_bf (29 checks) and baghlan_bf_resync (30, frozen: 12 added, 13 removed, 0 moved, 47 nets routed again); every project check passes on both databases; final databases equal run E's and build D's"
+2026-12-26-power-attempt-1,6472e29,release 1.2 ECO to 6_final (working build folder),2310 x 1540,96,59781,not recorded,not recorded,+0.212,0,+0.026,not reported by the incremental router,not run,"868 leaves resized; the ECO's own timing (SDC read before the parasitics) gave setup +0.212 ns on scan_in[7]; clk_core skew 0.548 ns on the nominal extraction; not signed off"
+2026-12-26-power-attempt-2,3ee50e7,release 1.2 ECO to 6_final and signoff run without DRC (working build folder; 3ee50e7 less its antenna-repair lock),2310 x 1540,96,59781,1.013 (routed),54.2,+0.324,0,-0.005,not reported by the incremental router,not run,"789 leaves resized and the scan_in[7] hold buffer removed; SIGNOFF FAIL on slack (hold shift slow -0.0049 ns on scan_in[7]) and frozen (5 cells moved by antenna repair); power 66.33 mW"
+2026-12-26-power-attempt-4,c8fe266,release 1.2 ECO to 6_final and signoff run (working build folder),2310 x 1540,96,59781,1.013 (routed),54.2,+0.323,0,+0.023,not reported by the incremental router,0,"789 leaves resized, two buffers removed, one delay cell; every check passed but record (first run without --record); power 66.33 mW; every project check passes"
