@@ -183,15 +183,14 @@ the block's clock pins:
 
 Release 1.2's smaller clk_core leaves and its shorter test_clk delay chain
 move two of these means. In release 1.2 (its sign-off on the working build
-folder, in the run
-record "Release 1.2 power ECO, 2026-12-26") clk_core's mean is 2.395, 1.560
-and 1.092 ns, and test_clk's is 2.484, 1.602 and 1.108 ns, at the slow,
-typical and fast corners. clk_half, clk_quarter and clk_reg keep the figures
-above within a picosecond. The insertion and skew in the table above also hold
-for release 1.2 within a picosecond, except for the clk_reg tree in shift
-mode, which reaches its registers at 2.534 to 2.550, 1.590 to 1.607 and 1.080
-to 1.096 ns. In shift mode release 1.2's four trees' means lie within 0.022,
-0.084 and 0.111 ns of each other.
+folder, in the run record "Release 1.2 power ECO, 2026-12-26") clk_core's
+mean is 2.395, 1.560 and 1.092 ns, and test_clk's is 2.484, 1.602 and 1.108
+ns, at the slow, typical and fast corners. clk_half, clk_quarter and clk_reg
+keep the figures above within a picosecond. The insertion and skew in the
+table above also hold for release 1.2 within a picosecond, except for the
+clk_reg tree in shift mode, which reaches its registers at 2.534 to 2.550,
+1.590 to 1.607 and 1.080 to 1.096 ns. In shift mode release 1.2's four
+trees' means lie within 0.022, 0.084 and 0.111 ns of each other.
 
 The budgets assume that the chip clocks each neighbor's registers at the same
 moment as the block's mean arrival. For clk_core this means that the chip's
