@@ -44,8 +44,16 @@ within 0.022 ns of each other at the slow corner. One delay cell at
 u_control_registers/u_request_sync mends the shift-mode hold that this
 leaves at the fast corner.
 
-Status and figures: see the README's targets table and the run record
-"Release 1.2 power ECO, 2026-12-26".
+Release 1.2's sources, flow and configuration are those of commit c8fe266.
+One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty build
+folder at that commit (run G, run record "Release 1.2 power ECO, 2026-12-26")
+built all three releases in 210 minutes and gave SIGNOFF PASS on baghlan_bf,
+baghlan_bf_resync and baghlan_bf_power (30 checks, frozen among them: 789
+cells resized, 1 added, 2 removed, 0 moved, 1,226 nets routed again). Every
+project check passed on all three databases. Power at the workload fell from
+72.04 to 66.33 mW, worst setup rose from +0.3166 to +0.3227 ns and worst hold
+from +0.0091 to +0.0231 ns, and the clk_core skew stays at 0.534 ns. The
+README's targets table gives the rest.
 
 Release 1.1, resynchronization ECO
 ----------------------------------

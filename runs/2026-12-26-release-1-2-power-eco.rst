@@ -119,11 +119,51 @@ Attempt 4 was built first on the working build folder at commit c8fe266, and
 ``signoff run signoff/baghlan_bf_power.toml`` on it passed every check but
 ``record``, which wants the first run with ``--record``. ``make power-checks``
 passed on it. Run G, one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty
-build folder in a clean clone at the same commit, started at 06:41. Its
-release 1.0 and 1.1 databases equal run F's and its release 1.2 database
-equals the working build folder's (same MD5), and release 1.0's sign-off
-passed. Its release 1.2 sign-off and the project's checks were still running
-when this was written.
+build folder in a clean clone at the same commit, ran once without a restart
+and exited with 0 after 210 minutes (06:41 to 10:11)::
+
+    SIGNOFF PASS baghlan_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS baghlan_bf_resync: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS baghlan_bf_power: 30 passed; not applicable: rebuilt, levels, faults, record
+    baghlan_bf: exit 0
+    baghlan_bf_resync: exit 0
+    baghlan_bf_power: exit 0
+    project-checks: exit 0
+    eco-checks: exit 0
+    power-checks: exit 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall clock
+     - minutes
+   * - release 1.0 from synthesis to 6_final and GDS
+     - 06:41 to 08:10
+     - 89
+   * - release 1.1 ECO
+     - 08:10 to 08:30
+     - 20
+   * - release 1.2 power ECO, beside both sign-off runs
+     - 08:30 to 09:11
+     - 41
+   * - ``signoff run`` of releases 1.0, 1.1 and 1.2
+     - 08:10 to 09:07, 08:30 to 09:25, 09:11 to 10:02
+     - 57, 55, 51
+   * - project checks on the three databases, side by side
+     - 10:02 to 10:11
+     - 9
+
+Every project check passed on every database: check_clocks at all six
+corners and modes, the crossing report, check_tm2, check_floorplan, the
+four-state and scan shift simulations, and the divider-phase simulation (the
+single pulses on release 1.0, all 26 cases on releases 1.1 and 1.2, at zero
+delay and with slow and fast SDF). The log has no FAIL line. Run G's release
+1.0 and 1.1 databases have the same MD5 as run F's, and its release 1.2
+database, netlist and netlist difference the same as the working build
+folder's, so the figures below, read on the working build folder, are run
+G's too. ``--record`` added release 1.2's rows to runs/signoff.csv, and its
+power, setup and hold rows equal the figures below.
 
 Power at the typical corner on the workload, from sign-off's power check:
 

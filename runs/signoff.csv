@@ -15,6 +15,22 @@ baghlan_bf,setup_slack_ns,0.31664
 baghlan_bf,synth_cells,64600
 baghlan_bf,timed_endpoints,39754
 baghlan_bf,wire_length_um,3.26167e+06
+baghlan_bf_power,bench_beams_per_image,96
+baghlan_bf_power,bench_image_cycles,256
+baghlan_bf_power,bench_latency_cycles,782
+baghlan_bf_power,cell_area_um2,1.01273e+06
+baghlan_bf_power,core_area_um2,3.55421e+06
+baghlan_bf_power,die_area_um2,3.75744e+06
+baghlan_bf_power,excepted_endpoints,672
+baghlan_bf_power,exceptions,12
+baghlan_bf_power,hold_slack_ns,0.023114
+baghlan_bf_power,max_delays_ns,6.944
+baghlan_bf_power,period_ns,6.944
+baghlan_bf_power,power_mw,66.3284
+baghlan_bf_power,setup_slack_ns,0.322733
+baghlan_bf_power,synth_cells,64200
+baghlan_bf_power,timed_endpoints,39754
+baghlan_bf_power,wire_length_um,3.26246e+06
 baghlan_bf_resync,bench_beams_per_image,96
 baghlan_bf_resync,bench_image_cycles,256
 baghlan_bf_resync,bench_latency_cycles,782

@@ -13,17 +13,18 @@ one level, `baghlan_bf`, with ten kit SRAMs.
 
 ## Status
 
-Release 1.1 stays the hand-off. Release 1.2, a power ECO on release 1.1's
-final database, is built and checked but not yet declared. Its sources, flow
-and configuration are those of commit c8fe266. 789 clk_core leaf buffers take
-a smaller size in place, and the workload power falls from 72.04 to 66.33 mW
-with no cell moved and no logic changed. The worst setup and the worst hold
-are above release 1.1's, and the clk_core skew and insertion delay are
-release 1.1's. On the working build folder, `signoff run
-signoff/baghlan_bf_power.toml` passed every check but record, which needs the
-first run with `--record`, and every project check passed on its database.
-The one `make signoff` from an empty build folder that declares it (run G)
-had not finished when this was written.
+Release 1.2 is the hand-off, a power ECO on release 1.1's final database.
+Its sources, flow and configuration are those of commit c8fe266, and the
+README and records that declare it follow that commit. 789 clk_core leaf
+buffers take a smaller size in place, and the workload power falls from
+72.04 to 66.33 mW with no cell moved and no logic changed. The worst setup
+and the worst hold are above release 1.1's, and the clk_core skew and
+insertion delay are release 1.1's. One `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from an empty build folder at that commit (run G,
+run record "Release 1.2 power ECO, 2026-12-26") gave SIGNOFF PASS on all
+three configurations, baghlan_bf (release 1.0), baghlan_bf_resync (release
+1.1) and baghlan_bf_power (release 1.2), and every project check passed on
+all three databases.
 
 The release notes, [doc/releases.rst](doc/releases.rst), give each release's
 change, commit, run and known weaknesses.
@@ -31,10 +32,10 @@ change, commit, run and known weaknesses.
 ## Targets and results
 
 Release 1.2 beside its start, release 1.1. Release 1.1's figures are from
-runs E and F. Release 1.2's are from its build on the working build folder at
-commit c8fe266, whose final database run G rebuilt byte for byte.
+runs E and F, release 1.2's from run G, whose databases equal those of the
+same commit's first build on the working build folder.
 
-| target | specification or release goal | release 1.1 (runs E and F) | release 1.2 (working build folder) |
+| target | specification or release goal | release 1.1 (runs E and F) | release 1.2 (run G) |
 |---|---|---|---|
 | image time at the beam port | at most 256 core cycles | 256.00 | 256.00 |
 | latency, last sample to last beam word | at most 900 core cycles | 782 | 782 |
@@ -122,7 +123,9 @@ Each release builds on the one before:
 | `make power-breakdown` | power by group, unit and cell, and the slack of the cells that have a smaller size, from a sign-off run's workload activity (`BREAKDOWN_OF=baghlan_bf_power` for release 1.2) | build/baghlan_bf_resync/breakdown |
 
 `SIGNOFF_FLAGS=--record` records the configurations' figures in
-runs/signoff.csv, and `THREADS` pins the tool thread count.
+runs/signoff.csv, and `THREADS` pins the tool thread count. From an empty
+build folder at eight threads it took 210 minutes (run G), of which release
+1.0's build is 89 minutes and each sign-off run 51 to 57.
 Each flow stage saves its database and reruns only when the content of what
 it reads has changed.
 
