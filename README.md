@@ -19,7 +19,7 @@ README and records that declare it follow that commit. 789 clk_core leaf
 buffers take a smaller size in place, and the workload power falls from
 72.04 to 66.33 mW with no cell moved and no logic changed. The worst setup
 and the worst hold are above release 1.1's, and the clk_core skew and
-insertion delay are release 1.1's. One `make signoff THREADS=8
+insertion delay are release 1.1's within a picosecond. One `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` from an empty build folder at that commit (run G,
 run record "Release 1.2 power ECO, 2026-12-26") gave SIGNOFF PASS on all
 three configurations, baghlan_bf (release 1.0), baghlan_bf_resync (release
