@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 DESIGN := baghlan_bf
+TOP := baghlan_bf
 BUILD ?= build
 THREADS ?= 4
 BUILD_DIR := $(BUILD)/$(DESIGN)
@@ -104,12 +105,14 @@ $(B)/3_3_place_detail.odb: $(B)/3_3_place_detail.key
 
 # Clock trees and repair
 $(B)/4_1_cts_tree.key: $(B)/3_3_place_detail.odb $(LIB_DIR)/cts_tree.tcl $(LIB_DIR)/cts_shift.tcl $(FLOW_DIR)/clock.tcl \
-		$(SDC) constraints/shift.sdc $(SETUP) FORCE
+		$(CTS_LEAF_SCRIPT) $(SDC) constraints/shift.sdc $(SETUP) FORCE
 	$(stage_key)
 
-# The trees are built and balanced in the functional mode, then balanced again in shift mode
+# The trees are built and balanced in the functional mode, then balanced again in shift mode. A
+# block that sets CTS_LEAF_SCRIPT sizes its leaf buffers for their loads in between.
 $(B)/4_1_cts_tree.odb: $(B)/4_1_cts_tree.key
 	$(call run,4_1_cts_tree,$(OPENROAD) $(LIB_DIR)/cts_tree.tcl)
+	$(if $(CTS_LEAF_SCRIPT),$(call run,4_1_cts_leaves,$(OPENROAD) $(CTS_LEAF_SCRIPT)))
 	$(call run,4_1_cts_shift,$(OPENROAD) $(LIB_DIR)/cts_shift.tcl)
 
 $(B)/4_1_cts.key: $(B)/4_1_cts_tree.odb $(LIB_DIR)/cts.tcl $(FLOW_DIR)/clock.tcl $(SDC) $(SETUP) FORCE
@@ -199,7 +202,7 @@ define stream_gds
 		--map-files $(PLATFORM_DIR)/sg13g2.map > $(1)/6_final.gds.log 2>&1
 	@echo "$(DESIGN): 6_final.stream in $(1)"
 	@SECONDS=0; env GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-		klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/6_final.def -rd "in_files=$(GDS_INPUTS)" \
+		klayout -zz -rd design_name=$(TOP) -rd in_def=$(1)/6_final.def -rd "in_files=$(GDS_INPUTS)" \
 		-rd seal_file= -rd layer_map= -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt \
 		-rm $(FLOW_HOME)/util/def2stream.py > $(1)/6_final.stream.log 2>&1 || \
 		{ tail -30 $(1)/6_final.stream.log; echo "$(DESIGN): 6_final.stream failed, see $(1)/6_final.stream.log"; exit 1; }; \
@@ -232,8 +235,9 @@ ci-check: $(B)/$(STAGE).odb
 
 ci-flow: timing ci-check
 
+EARLY_OUT ?= $(BUILD)/signoff/early
 early: $(B)/$(STAGE).odb
-	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/early
+	signoff run signoff/$(DESIGN).toml --early $< --out $(EARLY_OUT)
 
 # Static drop feed points, generated from the floorplan and committed
 power-sources: $(B)/2_2_floorplan.odb
@@ -244,6 +248,7 @@ power-sources: $(B)/2_2_floorplan.odb
 # read 6_final.v. Each has a self-test that feeds it a damaged input.
 include flow/baghlan_bf/resync.mk
 include flow/baghlan_bf/power.mk
+include flow/baghlan_bf124/derivative.mk
 include checks/layout.mk
 include checks/pins.mk
 include checks/netlist.mk
@@ -295,8 +300,19 @@ function:
 
 # Everything a landing must pass
 # The release 1.1 sources get their bench through signoff beside release 1.0's bench, mutants and
-# coverage.
-ci: model-test function eco-function bench ci-flow early check-layout-selftest check-pins-selftest
+# coverage. The derivative's bench, flow through detailed placement and early sign-off run beside
+# the 1.x part, with their own log, and either part failing fails the target.
+.PHONY: ci-release ci-derivative
+ci:
+	@mkdir -p $(BUILD)
+	@{ $(MAKE) ci-derivative > $(BUILD)/ci-derivative.log 2>&1; echo $$? > $(BUILD)/ci-derivative.status; } & \
+		$(MAKE) ci-release; status=$$?; wait; \
+		cat $(BUILD)/ci-derivative.log; echo "ci-release: exit $$status"; echo "ci-derivative: exit $$(cat $(BUILD)/ci-derivative.status)"; \
+		test $$status -eq 0 && test "$$(cat $(BUILD)/ci-derivative.status)" = 0
+
+ci-release: model-test function eco-function bench ci-flow early check-layout-selftest check-pins-selftest
+
+ci-derivative: d124-bench d124-ci-flow d124-early
 
 # Placement picture
 picture: $(B)/$(STAGE).png

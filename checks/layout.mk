@@ -3,6 +3,7 @@
 BUILD ?= build
 LAYOUT_DIR = $(BUILD)/baghlan_bf
 LAYOUT_OUT = $(BUILD)/checks
+LAYOUT_FLOW = flow/baghlan_bf
 LAYOUT_THREADS = $(if $(THREADS),$(THREADS),4)
 LAYOUT_PYTHON = $(PYTHON_EXE)
 
@@ -18,10 +19,10 @@ CLOCK_MAX_SLEW ?=
 LAYOUT_SESSIONS := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(corner).$(mode)))
 LAYOUT_SESSION_INPUTS = $(LAYOUT_ODB) $(filter-out global_route placement,$(LAYOUT_PARASITICS)) \
 	checks/layout/clock_session.tcl constraints/func.sdc constraints/shift.sdc \
-	flow/baghlan_bf/setup.tcl flow/baghlan_bf/clock.tcl flow/lib/open.tcl
+	$(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/clock.tcl flow/lib/open.tcl
 
 # $(call layout_openroad,corner.mode,odb,parasitics,settings) starts a clock session
-layout_openroad = env BUILD_DIR=$(LAYOUT_DIR) FLOW_DIR=flow/baghlan_bf ODB=$(2) PARASITICS=$(3) \
+layout_openroad = env BUILD_DIR=$(LAYOUT_DIR) FLOW_DIR=$(LAYOUT_FLOW) ODB=$(2) PARASITICS=$(3) \
 	CORNER=$(word 1,$(subst ., ,$(1))) MODE=$(word 2,$(subst ., ,$(1))) $(4) \
 	openroad -no_splash -exit -threads $(LAYOUT_THREADS)
 
@@ -77,9 +78,9 @@ $(LAYOUT_OUT)/%.tm2.txt: $(LAYOUT_GDS) scripts/check_tm2.py
 	@test -n "$(LAYOUT_PYTHON)" || { echo "check_tm2: FAIL, PYTHON_EXE names no Python with KLayout"; exit 1; }
 	$(call layout_report,check_tm2,$(LAYOUT_PYTHON) scripts/check_tm2.py --top baghlan_bf $<)
 
-$(LAYOUT_OUT)/$(LAYOUT_STAGE).floorplan.txt: $(LAYOUT_ODB) scripts/check_floorplan.py flow/baghlan_bf/floorplan.tcl flow/baghlan_bf/setup.tcl
+$(LAYOUT_OUT)/$(LAYOUT_STAGE).floorplan.txt: $(LAYOUT_ODB) scripts/check_floorplan.py $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/setup.tcl
 	$(call layout_report,check_floorplan,openroad -python -no_splash scripts/check_floorplan.py $< \
-		--flow flow/baghlan_bf --target 52 --band 3 --ceiling 70)
+		--flow $(LAYOUT_FLOW) --target 52 --band 3 --ceiling 70)
 
 # Self-test
 # Every check runs once on an input it must refuse, and must name the fault planted there. The
