@@ -265,13 +265,20 @@ def case_workload(beams):
     return case
 
 
-def case_backpressure(beams):
+def case_backpressure(beams, lapse_images=0):
     numbers = Numbers(202)
     case = Case("backpressure", beams, marks=False)
     array = random_array(numbers)
     sources = random_sources(numbers, 2, 28)
     case.load_cal(array.cal_words())
     case.load_beams(random_beams(numbers, beams, sources))
+
+    # Images for a lapse of beam_ready at full rate, drained ahead of the varied traffic
+    if lapse_images:
+        for number in range(lapse_images):
+            case.image(image_samples(numbers, array, sources, 16), first=number % 36 == 0)
+        case.drain()
+
     for number in range(14):
         case.image(image_samples(numbers, array, sources, 16), first=number in (0, 10))
     case.drain()
@@ -861,17 +868,19 @@ CASES = [case_workload, case_backpressure, case_reset_core, case_reset_reg, case
          case_tables, case_framing, case_div_sync, case_tracking, case_grid_collision, case_double_sync]
 
 
-def build_cases(beams=128):
-    return [build(beams) for build in CASES]
+def build_cases(beams=128, lapse_images=0):
+    return [build(beams, lapse_images) if build is case_backpressure else build(beams) for build in CASES]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--beams", type=int, default=DEFAULT_BEAMS)
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
+    parser.add_argument("--lapse-images", type=int, default=0,
+                        help="full-rate images ahead of the backpressure case's traffic")
     parser.add_argument("--quiet", action="store_true")
     options = parser.parse_args()
-    for case in build_cases(options.beams):
+    for case in build_cases(options.beams, options.lapse_images):
         case.save(options.out)
         if not options.quiet:
             print(case.summary())
