@@ -2,11 +2,12 @@ Baghlan-BF integration notes
 ============================
 
 Baghlan-BF takes the channelizer's antenna samples on its north edge, forms
-96 tracked beams per image and hands them to the detection block on its east
-edge, with a register port for the host on the south edge. It is a hard block
-of 2361.12 by 1591.38 um with ten SRAMs, signed off flat as one level,
-baghlan_bf. The chip carries two copies, one per polarization. Both copies
-are identical and need no instance-specific setting.
+96 tracked beams per image (124 on the derivative below) and hands them to
+the detection block on its east edge, with a register port for the host on
+the south edge. It is a hard block of 2361.12 by 1591.38 um with ten SRAMs,
+signed off flat as one level, baghlan_bf. The chip carries two copies, one
+per polarization. Both copies are identical and need no instance-specific
+setting.
 
 The figures in these notes come from the closing run, build D of the run
 record "Third closing run, 2026-12-25" (commit 7d1d4a5). That build passed
@@ -35,6 +36,15 @@ falls from 72.0 to 66.3 mW at the typical corner, and the clock figures that
 the chip sees (insertion delay, skew within each domain) are release 1.1's
 within a picosecond. The hand-off views of ``make views`` come from release
 1.2's database.
+
+The derivative at 124 beam slots, level baghlan_bf124, is a second product
+beside releases 1.x and will be released as 2.0. It has release 1.1's
+function, ports, port budgets, clocks, register map and pin order, and an
+outline of its own. Its detection block must take words at a higher rate
+(section Beam rate). Every other figure in these notes belongs to releases
+1.0 to 1.2 and holds only for them: outline, pin positions, clock and power
+figures, scan chains and views. The derivative's figures come from its own
+build.
 
 Clocks
 ------
@@ -301,6 +311,54 @@ In shift mode every input but the clocks, test_mode, rst_n and reg_rst_n has
 test_mode, rst_n and reg_rst_n are held high, and clk_core is timed at the
 scan period too, for the two divider flops that stay on it.
 
+Beam rate
+---------
+
+The block offers the words of an image in consecutive clk_quarter cycles,
+BEAMS / 2 of them in the image's 64 cycles, and leaves the beam port idle for
+the rest. The detection block must keep up with that on average. When it
+holds beam_ready low while a word waits, the block falls behind by a lag of
+that many cycles and makes it up in the port's idle cycles. With the antenna
+port at full rate the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, in clk_quarter cycles
+     - releases 1.0 to 1.2 (96 beams)
+     - derivative (124 beams)
+   * - words per image, of 64 cycles
+     - 48
+     - 62
+   * - cycles in which beam_ready must be high, on average per 64
+     - 48
+     - 62
+   * - lag made up per image
+     - 16
+     - 2
+   * - longest lag that keeps every image within 900 core cycles
+     - 29
+     - 15
+   * - longest lag that keeps ant_ready high
+     - 58
+     - 44
+
+Within the latency row the images stay within the specification's 900 core
+cycles from last sample to last word. Beyond it they are late by 4 core
+cycles per cycle of lag until the lag is made up, and the antenna port is
+not affected. Beyond the ant_ready row the block holds the first sample of
+an image and ant_ready falls at that image boundary. At 128 antennas the
+antenna port has no idle cycle, so the channelizer must then keep every
+sample that it could not send for as long as it runs at full rate.
+
+For example, a detection block that holds beam_ready low for 8 cycles after
+each image's last word works with releases 1.x, whose port is idle for 16
+cycles per image. On the derivative it adds 6 cycles of lag per image, so
+the third image passes 900 core cycles, and ant_ready falls after the eighth,
+once the lag has passed 44 cycles. The interface specification (section Beam
+port) gives the rule, and the specification (section Derivative at 124 beam
+slots) the derivation.
+
 div_sync and the divided clocks
 -------------------------------
 
@@ -433,8 +491,10 @@ sequence of Resets, including div_sync.
 Chains
 ~~~~~~
 
-Full scan covers 6,430 of the 6,432 flops. The two divider flops stay out of
-the chains. Every chain runs from scan_in[i] to scan_out[i] and none inverts.
+Full scan covers 6,430 of the 6,432 flops of releases 1.x. The derivative's
+28 added output buffer entries add 448 flops, which its own chains take. The
+two divider flops stay out of the chains. Every chain runs from scan_in[i] to
+scan_out[i] and none inverts.
 
 .. list-table::
    :header-rows: 1

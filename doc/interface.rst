@@ -213,7 +213,9 @@ A sample is taken at a rising clk_half edge when ant_valid and ant_ready are
 both high. ant_ready is a register. It falls only between images: when the
 block holds the first sample of an image because the image store or the grid
 buffer it needs is not yet free. With beam_ready high and images no closer
-than 256 core cycles, ant_ready stays high once the port is open.
+than 256 core cycles, ant_ready stays high once the port is open. It also
+stays high while the beam port's lag stays within the limit that Beam port
+gives.
 
 The port is closed (ant_ready low) while the core is in reset, until the
 first div_sync after a reset, and during a resynchronization. After it opens,
@@ -227,6 +229,50 @@ are both high. beam_valid, beam_first, beam_sample_start and beam_data are
 registers and hold until the word is taken. beam_ready may be low for any
 length of time. No word is lost or repeated, and the block throttles the
 antenna port only between images.
+
+Without backpressure the block offers the BEAMS / 2 words of an image in
+consecutive clk_quarter cycles and leaves the port idle for the rest of the
+image's 64 cycles. The detection block must take words at that rate on
+average. When it falls behind, the words are late by the lag, the number of
+clk_quarter cycles in which a word waited with beam_ready low, and each idle
+cycle of the port takes one cycle off the lag. Every cycle of lag adds 4 core
+cycles to the latency that the specification gives, and a lag longer than
+the last row allows makes the block hold the first sample of an image, so
+that ant_ready falls at that image boundary. Lapses that come before the lag is
+gone add to it. The figures hold with the antenna port at full rate (128
+antennas, an image every 256 core cycles) and differ with BEAMS, so the
+releases 1.0 to 1.2 column holds only at 96 beams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, in clk_quarter cycles
+     - releases 1.0 to 1.2 (BEAMS = 96)
+     - derivative, baghlan_bf124 (BEAMS = 124)
+   * - words per image, of 64 cycles
+     - 48
+     - 62
+   * - idle port cycles per image
+     - 16
+     - 2
+   * - cycles in which the detection block must take a word, on average per
+       64
+     - 48
+     - 62
+   * - lag made up per image
+     - 16
+     - 2
+   * - longest lag that keeps every image within 900 core cycles
+     - 29
+     - 15
+   * - longest lag that keeps ant_ready high
+     - 58
+     - 44
+
+For example, on the derivative a lapse of 20 cycles during an image's words
+makes that image take 80 core cycles more than without backpressure and each
+later image 8 fewer than the one before, so the third image after it is back
+within 900 core cycles and the tenth has no lag left.
 
 Register port
 ~~~~~~~~~~~~~
@@ -254,7 +300,8 @@ writes. Fields not listed read as zero.
    * - 0x000
      - ID
      - read
-     - [31:16] 0x4246, [15:8] version 0x01, [7:0] BEAMS
+     - [31:16] 0x4246, [15:8] version 0x01, [7:0] BEAMS (96 in releases
+       1.0 to 1.2, 124 on the derivative)
    * - 0x001
      - CONFIG
      - read, write

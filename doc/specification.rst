@@ -979,3 +979,286 @@ The estimate fell short mainly in the arithmetic. The interpolator's eight
 16 by 17 bit products and weights, the two FFTs with their 980 pipeline and
 delay-line flops each, and the gridder's 512 written flags with their
 multiplexers together make up two thirds of the block.
+
+Derivative at 124 beam slots
+----------------------------
+
+Releases 1.0 to 1.2 carry 96 beam slots. The derivative, level
+``baghlan_bf124``, carries 124 and is otherwise release 1.1's design: the same
+RTL with BEAMS = 124 and release 1.1's resynchronization fix, laid out afresh
+on an outline of its own. Its top module is still ``baghlan_bf``, and it is
+released as 2.0. Every rule of the sections above holds for it with
+BEAMS = 124. The figures above that depend on BEAMS or on the outline are
+those of releases 1.x: the table of Size, the outline and the column and band
+widths of Floorplan, the flop and chain counts of Modes and scan, and the
+trunk length of Clock trees. The derivative's own follow here.
+
+Why 124
+~~~~~~~
+
+An image lasts 64 clk_quarter cycles, and the beam port carries one word of
+two beams per cycle, so BEAMS / 2 of the 64 cycles carry words and the rest
+are idle. At 128 antennas the antenna port has no idle cycle at all, so the
+idle port cycles are the only time in which the block can catch up after the
+detection block has held beam_ready low.
+
+At BEAMS = 128 there are none. The port is busy in every clk_quarter cycle,
+and with the antenna port also at full rate a lapse of beam_ready is never
+made up. Every later image stays late by the lapse and further lapses add to
+it. For example, a lapse of 14 cycles makes every later image take
+846 + 4 x 14 = 902 core cycles, where at 96 beams the same lapse is made up
+in the idle cycles of one image. Once the lapses add up to more than 42
+cycles the gridder waits for image store slots, from 44 ant_ready falls at
+image boundaries (see Backpressure at 124 beams), and the channelizer is left
+with a backlog that the block can never take (the design review, DR-9).
+
+BEAMS = 124 is the largest even value that leaves the port two idle cycles
+per image. At 126 there would be one, so a lapse would take twice as many
+images to make up and the detection block would have to take 63 of every 64
+cycles.
+
+Rates and latency
+~~~~~~~~~~~~~~~~~
+
+The interpolator uses 124 of the 256 core cycles of an image and the beam
+port 62 of its 64 clk_quarter cycles, so the block still takes an image every
+256 core cycles at the full input rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BEAMS
+     - words per image, of 64 clk_quarter cycles
+     - idle port cycles per image
+     - a lapse of L clk_quarter cycles is made up after
+     - latency without backpressure (core cycles)
+   * - 96, releases 1.x
+     - 48
+     - 16
+     - L / 16 images
+     - 782, measured
+   * - 124, derivative
+     - 62
+     - 2
+     - L / 2 images
+     - about 838, expected
+   * - 128
+     - 64
+     - 0
+     - never, while the input runs at full rate
+     - about 846
+
+The port sets the pace of an image's output. The first word of an image is
+offered at the first clk_quarter edge at least 594 core cycles after the
+clk_half edge that takes its last sample. That word holds beams 0 and 1, so
+the time does not depend on BEAMS. The tracker then writes a word every 2
+core cycles and the port takes one every 4, so each word beyond the 48 of
+release 1.x adds 4 core cycles to the 782 that the workload run measured for
+releases 1.0 to 1.2 (run G last):
+
+.. code-block:: text
+
+   BEAMS = 124:  782 + 4 x (62 - 48) = 782 + 56 = 838 core cycles
+   BEAMS = 128:  782 + 4 x (64 - 48) = 782 + 64 = 846 core cycles
+
+In the workload run the last sample of each image is taken at a clk_half edge
+that is not a clk_quarter edge, so the first word comes exactly 594 cycles
+later. When the last sample falls on a clk_quarter edge (the other phase
+below), the first word waits 2 cycles more for the next one, and each figure
+is 2 higher (784, 840 and 848). The trial bench run at BEAMS = 128 (run
+record "Bench and mutants, 2026-12-24") measured 844 on the RTL as it stood
+before the launch-rule change to beam_output.
+
+The latency at 124 beams is the expected figure until the derivative's
+workload run has measured it:
+
+@@LATENCY_124_MEASURED@@
+
+Backpressure at 124 beams
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detection block must take words in 62 of every 64 clk_quarter cycles on
+average, against 48 at 96 beams. We call the lag the number of clk_quarter
+cycles by which the port's words are behind their time without
+backpressure. Every clk_quarter cycle in which a word waits with beam_ready
+low adds one, and the two idle cycles of each image take off up to two. A
+lapse of L cycles therefore leaves a lag of at most L (less when part of it
+falls in idle cycles), the k-th image after the one it delays takes
+838 + 4 (L - 2k) core cycles, and the lag is gone after L / 2 images, rounded
+up. Lapses that come before it is gone add to it, and the limits below hold
+for the total lag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lag L (clk_quarter cycles)
+     - effect, antenna port at full rate
+   * - 1 to 15
+     - Every image stays within 900 core cycles, since 838 + 4 L <= 900 up
+       to L = 15 (898, and 840 + 60 = 900 in the other phase).
+   * - 16 to 44
+     - The images are late by 4 L core cycles and exceed 900 until the lag
+       is back to 15. The antenna port is not affected.
+   * - 45
+     - The gridder waits at an image boundary. ant_ready stays high in the
+       workload's phase and falls in the other one.
+   * - 46 and more
+     - ant_ready falls at an image boundary.
+
+A long lag first fills the output buffer, so the tracker issues the next
+image's beams only as the port takes words, and the image store then keeps
+each image's slot for as long as the tracker needs it. The limit for
+ant_ready follows from the slot that image n+4 takes over from image n.
+Counted in core cycles from the clk_half edge T that takes image n's last
+sample:
+
+* The port takes the last word of image n-1 at T + 838 - 256 = T + 582
+  without backpressure, and at T + 582 + 4 L with a lag of L.
+* Beams 122 and 123 of image n need that word's two entries. Its credits
+  are counted 3 cycles after the word is taken (the take toggle is captured
+  and decoded on clk_core, then added), so beam 122 is issued then and beam
+  123 in the next cycle, 4 cycles after the take.
+* The tracker frees image n's slot when beam 123's position leaves its
+  pipeline, 6 cycles after the issue.
+* Image n+4's first sample is taken at T + 3 x 256 + 2 = T + 770. The gridder
+  starts the image in the next cycle and needs the freed slot by then.
+
+.. code-block:: text
+
+   582 + 4 L + 4 + 6 <= 770
+   4 L <= 178, so L <= 44
+
+The same sum gives 770 - (782 - 256 + 10) = 234 core cycles, a lag of 58, at
+96 beams, and 170, a lag of 42, at 128 beams. In the other phase the port
+runs 2 cycles later from the start, which leaves 176 core cycles at 124
+beams, still 44 whole clk_quarter cycles.
+
+At a lag of 45 the slot comes 2 cycles late in the workload's phase, and the
+gridder holds image n+4's first sample for one lookup cycle. The sample queue
+takes the sample that arrives meanwhile, and ant_ready, which falls only when
+fewer than two entries are free, stays high. The queue keeps that extra
+sample for as long as the input runs at full rate, so every later image takes
+4 core cycles more (842), and any further wait of the gridder lowers
+ant_ready. In the other phase the slot comes 4 cycles late, the gridder waits
+two lookup cycles and ant_ready falls. From 46 on it falls in either phase at
+the start of image n+4, between images, as in releases 1.x once the output
+buffer and the image store are full.
+
+Size at the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+BEAMS sets the size of the output buffer and the length of the tracker's
+stream. The buffer holds 124 entries of 16 bits, 28 x 16 = 448 flops more
+than at 96 beams, and its word multiplexer grows with it. The tracker's beam
+index and credit count, the buffer's word pointers and the beam table
+addresses are as wide at 124 as at 96.
+
+@@SIZE_TABLE@@
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of Floorplan. The placed cell area after scan
+conversion and repair at BEAMS = 124, from the derivative's trial placement,
+plus the 0.913 mm2 of macros, is taken at 52% and shaped at 1.5:1:
+
+.. code-block:: text
+
+   area   = (placed cell area + 0.913 mm2) / 0.52
+   width  = sqrt(1.5 x area)
+   height = area / width
+
+The flow snaps the result to the site and row grid, and the die adds the
+25 um ring margin rounded up to whole sites and rows. The outline is then
+fixed and its die area joins the derivative's limits as a goal, so that a
+later change which grows it fails.
+
+Before that placement, the two trial syntheses give an estimate (run record
+"Trial netlist placement, 2026-12-24", runs a and b). They put the cells at
+0.787 mm2 at 96 beams and 0.829 mm2 at 128, so 124 beams comes to about
+0.824 mm2. Release 1.0 grew by 0.940 / 0.787 from synthesis to placement,
+which gives about 0.984 mm2 placed and a core near
+(0.984 + 0.913) / 0.52 = 3.65 mm2, about 2340 by 1560 um.
+
+@@OUTLINE@@
+
+The floorplan keeps the structure of Floorplan: the west column, the four
+macro rows in the same order and orientations, bands A and B, and the pins
+on the same edges in the same order. The scripts derive every coordinate
+from the outline, so the west column takes the core width less the rows'
+1515.7 um, and each band takes half of the core height less the rows'
+547.9 um. The 28 added output buffer entries sit with the rest of
+beam_output at the east end of band B, beside the beam pins.
+
+Clock trees and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The targets of Clock trees stand. The tree stage builds the trees in the
+same steps and then sizes each clk_core leaf for its load, which release 1.2
+did as an ECO, so the derivative needs no power ECO. At the estimated outline
+the longest trunk is about 50 um longer than on release 1.x's, some 0.03 ns
+at 0.5 ns per millimetre.
+
+Full scan takes the 448 added flops as well, about 6,880 scan flops in the
+eight chains, some 860 a chain. The chains are stitched by location as in
+Modes and scan.
+
+Power goal
+~~~~~~~~~~
+
+The power goal is set before the derivative's first full run (the design
+review, DR-10). It starts from release 1.2's breakdown by unit and group
+(``make power-breakdown BREAKDOWN_OF=baghlan_bf_power``, run record "Release
+1.2 power ECO, 2026-12-26"), because the derivative's leaves are sized for
+their loads as release 1.2's are. Whatever runs once per beam runs 124 times
+an image instead of 96, so that part is scaled by 124 / 96 = 1.292. The
+registers that the derivative adds come on top, and everything else keeps
+release 1.2's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of release 1.2's breakdown
+     - factor
+   * - u_beam_table, one read per beam
+     - 124 / 96
+   * - u_image_bank0 to u_image_bank3, one neighborhood read per beam on
+       port B, beside 64 pixel writes per bank and image on port A
+     - 124 / 96 on the read share, counted from the macro's read and write
+       energy
+   * - u_tracker, the rate products and position sums (combinational cells
+       and register switching)
+     - 124 / 96
+   * - u_interpolator, whose gated clock opens for each beam
+     - 124 / 96
+   * - u_requantizer (combinational cells and register switching)
+     - 124 / 96
+   * - u_beam_output, the buffer writes and the port words (combinational
+       cells, register switching and the beam port's outputs)
+     - 124 / 96
+   * - clock pins of the registers clocked in every cycle, in the units
+       above but the interpolator
+     - 1
+   * - 448 added output buffer registers
+     - release 1.2's mean power of a u_beam_output register and the clk_core
+       tree's power per sink, each times 448
+   * - the other units and macros, and the clock trees apart from the added
+       sinks
+     - 1
+
+Most of a register's power is the internal power of its clock pin, which
+toggles in every core cycle whatever BEAMS is, so only the interpolator's
+registers scale as a whole.
+
+@@POWER_GOAL@@
+
+Unchanged from releases 1.x
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function is release 1.1's, the resynchronization restart rule included.
+Ports, port budgets, clocks, modes, resets, the tables and the register map
+are those of the sections above and of the interface specification, and ID
+reads 124 in its BEAMS field. The floorplan's structure and the clock tree
+targets are unchanged. The derivative's limits are those of ``baghlan_bf``
+with beams_per_image at least 124 and a cell ceiling of twice the 62,000
+cells expected at 124 beams, and its outline joins them once it is fixed.
