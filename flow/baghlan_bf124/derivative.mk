@@ -14,7 +14,7 @@ D124_CHECKS := $(BUILD)/checks_124
 D124_MAKE = $(MAKE) --no-print-directory DESIGN=$(D124) FLOW_DIR=$(D124_FLOW) RTL_FILES="$(D124_RTL_FILES)" \
 	CTS_LEAF_SCRIPT=$(D124_FLOW)/cts_leaves.tcl
 
-.PHONY: d124-sources d124-bench d124-synth d124-place d124-final d124-function d124-early d124-ci-flow d124-checks signoff-124
+.PHONY: d124-sources d124-power-sources d124-picture d124-bench d124-synth d124-place d124-final d124-function d124-early d124-ci-flow d124-checks signoff-124
 
 # Patched copies of the sources
 $(V)/rtl.key: $(wildcard rtl/*.sv) $(D124_RTL_PATCHES) FORCE
@@ -48,6 +48,14 @@ d124-place: $(V)/rtl.done
 
 d124-final: $(V)/rtl.done
 	$(D124_MAKE) final
+
+# Static drop feed points from the derivative's floorplan, committed as signoff/baghlan_bf124.sources.toml
+d124-power-sources: $(V)/rtl.done
+	$(D124_MAKE) power-sources
+
+# Layout picture of a stage, STAGE=6_final for the routed one
+d124-picture: $(V)/rtl.done
+	$(D124_MAKE) picture
 
 # Bench of the derivative's sources, and with coverage and mutants
 d124-bench: d124-sources

@@ -28,12 +28,12 @@ proc find_macro {pattern} {
 
 # Outline
 # The core holds the placed cells and the macros at the planned utilization and aspect ratio. The
-# cell area is that of the trial placement after scan and repair; the macro area is read from the
-# netlist's macros.
+# cell area is that of the trial placement after scan and repair, 1.000 mm2 (run record "Derivative
+# first synthesis and trial placement"); the macro area is read from the netlist's macros.
 set site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set placed_cell_area 982000.0
+set placed_cell_area 1000428.0
 set target_utilization 0.52
 set aspect_ratio 1.5
 
