@@ -4,7 +4,7 @@
 
 ECO := baghlan_bf_resync
 E := $(BUILD)/$(ECO)
-ECO_RTL_FILES := $(patsubst rtl/%,$(E)/rtl/%,$(RTL_FILES))
+ECO_RTL_FILES := $(patsubst rtl/%,$(E)/rtl/%,$(filter rtl/%,$(RTL_FILES)))
 ECO_PATCHES := eco/resync_rtl.patch eco/resync_bench.patch
 
 .PHONY: eco-sources eco-synth eco-resync eco-final eco-function eco-checks eco-signoff
