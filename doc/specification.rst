@@ -1153,7 +1153,68 @@ than at 96 beams, and its word multiplexer grows with it. The tracker's beam
 index and credit count, the buffer's word pointers and the beam table
 addresses are as wide at 124 as at 96.
 
-@@SIZE_TABLE@@
+The derivative's first synthesis (``make d124-synth``, run record
+"Derivative first synthesis and trial placement, 2026-12-26") gives 61,208
+cells without buffers and ties, against release 1.1's 59,781 with the same
+script, the plan's estimate of about 61,500 and the limit of 124,000. Only
+beam_output grows beyond the noise of the mapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at 96 beams
+     - cells at 124 beams
+     - flops at 96 beams
+     - flops at 124 beams
+   * - interpolator
+     - 15,586
+     - 15,586
+     - 415
+     - 415
+   * - beam_output
+     - 8,035
+     - 9,423
+     - 1,631
+     - 2,079
+   * - gridder
+     - 9,143
+     - 9,137
+     - 1,105
+     - 1,105
+   * - column_fft
+     - 8,644
+     - 8,644
+     - 977
+     - 977
+   * - row_fft
+     - 8,652
+     - 8,643
+     - 977
+     - 977
+   * - tracker
+     - 5,895
+     - 5,897
+     - 426
+     - 426
+   * - control_registers
+     - 1,683
+     - 1,735
+     - 299
+     - 299
+   * - the other units
+     - 2,143
+     - 2,143
+     - 602
+     - 602
+   * - total
+     - 59,781
+     - 61,208
+     - 6,432
+     - 6,880
+
+Synthesis also keeps 4,666 buffers and ties, which the scan stage takes out
+before placement.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1180,7 +1241,22 @@ Before that placement, the two trial syntheses give an estimate (run record
 which gives about 0.984 mm2 placed and a core near
 (0.984 + 0.913) / 0.52 = 3.65 mm2, about 2340 by 1560 um.
 
-@@OUTLINE@@
+The trial placement at the estimated outline (2338 by 1557 um) put
+1.000 mm2 of cells in the core, 1,000,428 um2 after scan conversion and
+repair, so
+
+.. code-block:: text
+
+   area   = (1.000 + 0.913) mm2 / 0.52 = 3.679 mm2
+   width  = sqrt(1.5 x 3.679 mm2) = 2349.0 um
+   height = 3.679 mm2 / 2349.0 um = 1566.0 um
+
+which the flow snaps to 2349.12 by 1564.92 um (3.676 mm2, 1.50:1) at
+(25.44, 26.46) um. The die is 2400.00 by 1617.84 um (3.883 mm2). The west
+column is 833.46 um wide and each band 508.52 um tall. The same netlist placed
+on that outline reads 52.0% in check_floorplan, with +0.31 ns of clk_core
+setup slack at the slow corner with ideal clocks (run record "Derivative
+first synthesis and trial placement, 2026-12-26").
 
 The floorplan keeps the structure of Floorplan: the west column, the four
 macro rows in the same order and orientations, bands A and B, and the pins
@@ -1250,7 +1326,13 @@ Most of a register's power is the internal power of its clock pin, which
 toggles in every core cycle whatever BEAMS is, so only the interpolator's
 registers scale as a whole.
 
-@@POWER_GOAL@@
+Release 1.2's breakdown reads 65.99 mW in the breakdown session, against
+sign-off's 66.33 mW. Scaled as above it gives 71.67 mW, or 72.04 mW on
+sign-off's scale, which is release 1.1's figure: the 28 added beams take
+about what release 1.2's leaf sizes saved. The goal adds 1.0 mW for the new
+layout on its larger outline and 1.0 mW for the derivative's own workload
+activity, and rounds up to 74.5 mW (run record "Power goal of the 124-beam
+derivative, 2026-12-26").
 
 Unchanged from releases 1.x
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
