@@ -1,25 +1,25 @@
 Bench of the 124-beam derivative, baghlan_bf124, on top of release 1.1's bench
 
-Two changes, and nothing else, because the bench takes the beams per image, the ID and the
-expected words from the cases it reads.
+The bench takes the beams per image, the ID and the expected words from the cases it reads, so
+124 beams needs two changes and no others.
 
 Cases. The expected words depend on BEAMS, so the bench reads tests/cases/beams124, which the
-reference model writes at BEAMS = 124. The release cases in tests/cases stay those of BEAMS = 96.
+reference model writes at BEAMS = 124. The release cases in tests/cases stay at BEAMS = 96.
 
-Lapse of beam_ready (DR-9). At 124 beams the beam port carries 62 words per image in the 64
-clk_quarter cycles of an image, so it has only 2 idle cycles per image to make up a lapse of
-beam_ready, and a lapse of L cycles is made up after ceil(L / 2) images. The bench may not grow
-past 12 runs, so the backpressure run now begins with this case. The beams124 backpressure case
-starts with 24 images at full rate and a drain. The bench sends them with beam_ready high, drops
-beam_ready for 32 clk_quarter cycles at word 30 of image 4, and at the drain checks that ant_ready
-stayed high from the lapse on, that the images came at full rate, that every image from
-ceil(32 / 2) = 16 images after the lapse on is back within 900 core cycles of latency and as fast
-as before the lapse, and that at least one image took longer than 900. L = 32 puts image 4 at 966
-core cycles (838 before the lapse, 4 core cycles per clk_quarter cycle of lapse), so the limit is
-crossed by a wide margin, while on the RTL at 124 beams ant_ready falls only from a lapse of 46
-cycles. The run prints the lapse, the worst latency and the image from which the latency is back
-within the limit. The rest of the case then runs with release 1.1's varied beam_ready and sample
-gaps, as before.
+Lapse of beam_ready (the design review, DR-9). At 124 beams the beam port carries 62 words per
+image in the 64 clk_quarter cycles of an image, so only 2 idle cycles per image are left to make
+up a lapse of beam_ready, and a lapse of L cycles is made up after ceil(L / 2) images. Sign-off
+allows at most 12 runs, so the backpressure run now begins with this case. The beams124
+backpressure case starts with 24 images and a drain. The bench sends them at full rate with
+beam_ready high, drops beam_ready for 32 clk_quarter cycles at word 30 of image 4, and at the
+drain checks that ant_ready stayed high from the lapse on, that the images came at full rate,
+that at least one image took more than 900 core cycles, and that every image from ceil(32 / 2) =
+16 images after the lapse on is within 900 core cycles and no slower than the images ahead of the
+lapse. L = 32 puts image 4 at 966 core cycles (838 ahead of the lapse and 4 core cycles for each
+clk_quarter cycle of lapse), so the limit is crossed by a wide margin. In a sweep of the lapse
+length on the derivative's RTL, ant_ready first fell at 46 cycles. The run prints the lapse, the
+worst latency and the image from which the latency is back within 900. The rest of the case then
+runs with release 1.1's varied beam_ready and sample gaps, as before.
 
 --- a/tb/baghlan_bf_tb.sv
 +++ b/tb/baghlan_bf_tb.sv
@@ -31,8 +31,8 @@ gaps, as before.
 +  // At 124 beams the beam port carries 62 words in the 64 clk_quarter cycles of an image, so a lapse
 +  // of L cycles is made up 2 cycles per image, after ceil(L / 2) images. The backpressure run drops
 +  // beam_ready at word LAPSE_WORD of image LAPSE_IMAGE. A lapse of 32 cycles delays that image's
-+  // last word by 128 core cycles, past the latency limit, and stays well short of the 46 cycles at
-+  // which the output buffer and the image store fill and ant_ready falls (RTL at 124 beams).
++  // last word by 128 core cycles, well past the latency limit. In a sweep of the lapse on the RTL
++  // at 124 beams, the output buffer and the image store first filled and dropped ant_ready at 46.
 +  localparam int LAPSE_QUARTERS = 32;
 +  localparam int LAPSE_IMAGE = 4;
 +  localparam int LAPSE_WORD = 30;
@@ -127,19 +127,25 @@ gaps, as before.
      if (!reset_acted)
        return;
      if (ant_valid && seen_ant_ready === 1'b1) begin
-@@ -1025,6 +1054,8 @@
+@@ -1024,9 +1053,11 @@
+     end
      if (entry[32])
        word_in_image = 0;
-     if (word !== entry[33:0])
+-    if (word !== entry[33:0])
++    if (word !== entry[33:0]) begin
 +      word_mismatches++;
-+    if (word !== entry[33:0])
        fail($sformatf("beam word %0d (segment %0d, image %0d, word %0d): expected data %h first %b sample_start %b, got data %h first %b sample_start %b",
                       expected_index, segment, images_received, word_in_image, entry[31:0], entry[32], entry[33], word[31:0], word[32], word[33]));
++    end
      if (entry[32]) begin
-@@ -1038,10 +1069,18 @@
+       if (images_received >= images_ended)
+         fail($sformatf("image %0d of segment %0d reached the beam port before its last sample was taken", images_received, segment));
+@@ -1038,10 +1069,20 @@
      end
      word_in_image++;
      expected_index++;
++
++    // Lapse of the backpressure run
 +    if (lapse_part && lapse_image < 0 && images_received == LAPSE_IMAGE && word_in_image == LAPSE_WORD) begin
 +      lapse_image = images_received;
 +      lapse_low_start = ready_low_edges;
@@ -157,7 +163,7 @@ gaps, as before.
        images_received++;
      end
    endfunction
-@@ -1605,6 +1644,68 @@
+@@ -1605,6 +1646,68 @@
      events_applied++;
    endtask
  
@@ -215,8 +221,8 @@ gaps, as before.
 +    if (recovered - lapse_image > allowed)
 +      fail($sformatf("the latency came back within %0d core cycles %0d images after the beam_ready lapse, at most %0d are allowed",
 +                     LATENCY_LIMIT, recovered - lapse_image, allowed));
-+    $display("bench: beam_ready lapse of %0d clk_quarter cycles at word %0d of image %0d, %0d images at full rate, %0d core cycles of latency before it",
-+             LAPSE_QUARTERS, LAPSE_WORD, lapse_image, images_received, nominal);
++    $display("bench: beam_ready lapse of %0d clk_quarter cycles at word %0d of image %0d, %0d images at full rate, %0d core cycles of latency before it, first-word timing judged on %0d images",
++             LAPSE_QUARTERS, LAPSE_WORD, lapse_image, images_received, nominal, timing_checks);
 +    $display("bench: worst latency %0d core cycles (image %0d), within %0d again from image %0d, %0d images after the lapse (ceil(L / 2) = %0d)",
 +             worst, worst_image, LATENCY_LIMIT, recovered, recovered - lapse_image, allowed);
 +    $display("bench: ant_ready low at %0d clk_half edges from the lapse to the drain, %0d words differ from the model",
@@ -226,7 +232,7 @@ gaps, as before.
    task automatic end_of_case();
      wait_open();
      waiting_for = "the remaining beam words";
-@@ -1633,7 +1734,11 @@
+@@ -1633,7 +1736,11 @@
        case (operation[47:44])
          OP_SAMPLE: send_sample(operation[15:0], operation[16]);
          OP_WRITE, OP_READ: register_operation(operation);
@@ -239,14 +245,15 @@ gaps, as before.
          OP_EVENT: apply_event(int'(operation[3:0]), operation[31:0]);
          OP_MARK: mark = int'(operation[15:0]);
          OP_END: end_of_case();
-@@ -2211,6 +2316,10 @@
+@@ -2211,7 +2318,10 @@
        #(core_drive);
        if (beam_hold_low)
          beam_ready = 0;
+-      else if (beam_ready_mode == 0)
 +      else if (lapse_left > 0) begin
 +        lapse_left--;
 +        beam_ready = 0;
-+      end
-       else if (beam_ready_mode == 0)
++      end else if (beam_ready_mode == 0)
          beam_ready = 1;
        else if (beam_ready_mode == 1) begin
+         if (low_left > 0)
