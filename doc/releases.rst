@@ -55,6 +55,33 @@ project check passed on all three databases. Power at the workload fell from
 from +0.0091 to +0.0231 ns, and the clk_core skew stays at 0.534 ns. The
 README's targets table gives the rest.
 
+The release bars and the views were run afterwards on run G's database
+(build/baghlan_bf_power/6_final.odb, MD5 9f6471b69bcf9ea924d4c20eff89b901),
+at commit 0d4e70f, which adds only the derivative's locked limits. ``signoff
+run signoff/baghlan_bf_power.toml --release`` took 21 minutes and passed::
+
+    PASS  gatesim      24 of 24 items passed, 510 s
+    PASS  mutants      2 of 2 items passed, 524 s
+    PASS  frozen       6 of 6 items passed, 532 s
+    PASS  power        4 of 4 items passed, 630 s
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          12 of 12 items passed, 1236 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=66.328 period_ns=6.944 setup_slack_ns=0.32273 hold_slack_ns=0.023114 ...
+    SIGNOFF PASS baghlan_bf_power: 31 passed; not applicable: rebuilt, levels, faults
+
+The two mutant survivors it notes are release 1.1's, listed below. ``make
+views-selftest`` built the nine views from the same database, read each one
+back, and then saw every read-back fail on its damaged copy (10.5 minutes)::
+
+    views: 9 views in build/baghlan_bf_power/views, each read back
+    selftest: gds failed as it must, exit status 1, 3 s
+    selftest: lef failed as it must, exit status 1, 3 s
+    selftest: liberty_slow failed as it must, exit status 1, 1 s
+    selftest: spef failed as it must, exit status 1, 19 s
+    views-selftest: every read-back failed where it must
+
 Release 1.1, resynchronization ECO
 ----------------------------------
 
