@@ -1041,7 +1041,7 @@ port 62 of its 64 clk_quarter cycles, so the block still takes an image every
      - 62
      - 2
      - L / 2 images
-     - about 838, expected
+     - 838, measured
    * - 128
      - 64
      - 0
@@ -1069,10 +1069,9 @@ is 2 higher (784, 840 and 848). The trial bench run at BEAMS = 128 (run
 record "Bench and mutants, 2026-12-24") measured 844 on the RTL as it stood
 before the launch-rule change to beam_output.
 
-The latency at 124 beams is the expected figure until the derivative's
-workload run has measured it:
-
-@@LATENCY_124_MEASURED@@
+The derivative's workload run measures 838 core cycles, the expected figure
+(``signoff run signoff/baghlan_bf124.toml --only lock,design,bench``, FIGURE
+latency_cycles 838, with image_cycles 256.00 and beams_per_image 124).
 
 Backpressure at 124 beams
 ~~~~~~~~~~~~~~~~~~~~~~~~~
