@@ -51,10 +51,11 @@ proc register_sinks {net} {
     return $pins
 }
 
+# Rising edges only, since the falling edge's arrival counts half a period
 proc latest_arrival {pins} {
     set latest 0.0
     foreach pin $pins {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
     return $latest
 }
@@ -90,15 +91,19 @@ dict for {root latest} $tree_latest {
 
 # Smallest size that keeps slew and the latest arrival
 set sized {}
+set refused {}
 foreach leaf $leaves {
     lassign $leaf inst root pins
     set chosen $cts_leaf_buffer
     foreach size $cts_leaf_sizes {
         replace_cell [$inst getName] $size
-        if {[worst_slew $pins] <= $cts_leaf_slew && [latest_arrival $pins] <= [dict get $tree_latest $root]} {
+        set slew [worst_slew $pins]
+        set late [expr {[latest_arrival $pins] - [dict get $tree_latest $root]}]
+        if {$slew <= $cts_leaf_slew && $late <= 0.0} {
             set chosen $size
             break
         }
+        dict incr refused "$size [expr {$slew > $cts_leaf_slew ? {slew} : {arrival}}]"
     }
     if {$chosen eq $cts_leaf_buffer} {
         replace_cell [$inst getName] $cts_leaf_buffer
@@ -107,6 +112,9 @@ foreach leaf $leaves {
 }
 dict for {size count} $sized {
     puts "leaf sizes: $count of [llength $leaves] leaves take $size"
+}
+dict for {reason count} $refused {
+    puts "leaf sizes: $count leaves refused [lindex $reason 0] for [lindex $reason 1]"
 }
 
 foreach clock {clk_core clk_half clk_quarter clk_reg} {
