@@ -20,3 +20,7 @@ run,commit,stage reached,outline um,BEAMS,cells,cell area mm2,utilization %,clk_
 2026-12-26-power-attempt-2,3ee50e7,release 1.2 ECO to 6_final and signoff run without DRC (working build folder; 3ee50e7 less its antenna-repair lock),2310 x 1540,96,59781,1.013 (routed),54.2,+0.324,0,-0.005,not reported by the incremental router,not run,"789 leaves resized and the scan_in[7] hold buffer removed; SIGNOFF FAIL on slack (hold shift slow -0.0049 ns on scan_in[7]) and frozen (5 cells moved by antenna repair); power 66.33 mW"
 2026-12-26-power-attempt-4,c8fe266,release 1.2 ECO to 6_final and signoff run (working build folder),2310 x 1540,96,59781,1.013 (routed),54.2,+0.323,0,+0.023,not reported by the incremental router,0,"789 leaves resized, two buffers removed, one delay cell; every check passed but record (first run without --record); power 66.33 mW; every project check passes"
 2026-12-26-release-1-2-clean-build,c8fe266,6_final GDS and whole sign-off of three releases from an empty build folder,2310 x 1540,96,59781,1.013 (routed),54.2,+0.323,0,+0.023,not reported by the incremental router,0,"run G, one make signoff from an empty build folder, 210 min: SIGNOFF PASS on baghlan_bf (29 checks), baghlan_bf_resync (30) and baghlan_bf_power (30; 789 resized, 1 added, 2 removed, 0 moved, 1,226 nets routed again; power 66.33 mW against 72.04); every project check passes on all three databases"
+2026-12-26-release-1-2-release-run,0d4e70f,signoff --release on run G's release 1.2 database,2310 x 1540,96,59781,1.013 (routed),54.2,+0.323,0,+0.023,not routed again,0,"SIGNOFF PASS baghlan_bf_power, 31 checks, record 18 of 18; make views-selftest passed on the same database"
+2026-12-26-derivative-trial-a,0d4e70f,3_3 detail placement,2338 x 1557,124,61208,1.006 (placed),52.7,-0.124,-0.76,-0.530,not routed,not routed,"estimated outline; 13 image bank read registers far from their pins miss setup"
+2026-12-26-derivative-trial-b,5a85a6e,3_3 detail placement,2338 x 1557,124,61208,1.000 (placed),52.5,+0.181,0,-0.450,not routed,not routed,"416 SRAM read registers fixed across from their pins"
+2026-12-26-derivative-trial-c,3ca04b8,3_3 detail placement,2349 x 1565,124,61208,1.000 (placed),52.0,+0.310,0,-0.440,not routed,not routed,"outline derived from trial b's 1.000 mm2; early sign-off passes 4 checks"
