@@ -338,26 +338,42 @@ port at full rate the figures are:
      - 2
    * - longest lag that keeps every image within 900 core cycles
      - 29
-     - 15
-   * - longest lag that keeps ant_ready high
+     - 15, or 14 after a lag of 45 that no pause of the input has followed
+   * - longest lag that leaves the block unchanged (ant_ready high, and the
+       latency back to its figure without backpressure once the lag is made
+       up)
      - 58
      - 44
 
 Within the latency row the images stay within the specification's 900 core
 cycles from last sample to last word. Beyond it they are late by 4 core
 cycles per cycle of lag until the lag is made up, and the antenna port is
-not affected. Beyond the ant_ready row the block holds the first sample of
-an image and ant_ready falls at that image boundary. At 128 antennas the
-antenna port has no idle cycle, so the channelizer must then keep every
-sample that it could not send for as long as it runs at full rate.
+not affected. Beyond the last row the block holds the first sample of an
+image, and ant_ready falls at that image boundary (on the derivative from a
+lag of 46, see below). At 128 antennas the antenna port has no idle cycle, so the
+channelizer must then keep every sample that it could not send for as long
+as it runs at full rate.
+
+A lag of exactly 45 on the derivative is a case of its own. In the workload
+test case's phase ant_ready stays high, but the block keeps one sample more
+in its input queue for as long as the channelizer sends at full rate, so
+every later image takes 842 core cycles instead of 838. While that lasts, a
+later lag keeps the images within 900 core cycles only up to 14. The first
+pause in the channelizer's samples, or a reset of the datapath, brings the
+latency back to 838. In the other phase a lag of 45 lowers ant_ready.
 
 For example, a detection block that holds beam_ready low for 8 cycles after
 each image's last word works with releases 1.x, whose port is idle for 16
 cycles per image. On the derivative it adds 6 cycles of lag per image, so
-the third image passes 900 core cycles, and ant_ready falls after the eighth,
-once the lag has passed 44 cycles. The interface specification (section Beam
-port) gives the rule, and the specification (section Derivative at 124 beam
-slots) the derivation.
+the k-th image after the detection block starts doing so has a lag of 6 k.
+Image 3 takes 838 + 4 x 18 = 910 core cycles and is the first to pass 900.
+Image 8 is the first with more than 44 cycles of lag (48), and ant_ready
+first falls five images later, at the start of image 13 (the design review,
+R124-5). That image needs
+the image store slot of image 9, whose last beams still wait for the port to
+take image 8's last word. The interface specification (section Beam port)
+gives the rule, and the specification (section Derivative at 124 beam slots)
+the derivation.
 
 div_sync and the divided clocks
 -------------------------------

@@ -236,9 +236,10 @@ image's 64 cycles. The detection block must take words at that rate on
 average. When it falls behind, the words are late by the lag, the number of
 clk_quarter cycles in which a word waited with beam_ready low, and each idle
 cycle of the port takes one cycle off the lag. Every cycle of lag adds 4 core
-cycles to the latency that the specification gives, and a lag longer than
-the last row allows makes the block hold the first sample of an image, so
-that ant_ready falls at that image boundary. Lapses that come before the lag is
+cycles to the latency that the specification gives. A lag longer than the
+last row allows makes the block hold the first sample of an image, and
+ant_ready then falls at that image boundary, except in the case of a lag of
+45 on the derivative described below. Lapses that come before the lag is
 gone add to it. The figures hold with the antenna port at full rate (128
 antennas, an image every 256 core cycles) and differ with BEAMS, so the
 releases 1.0 to 1.2 column holds only at 96 beams.
@@ -264,8 +265,10 @@ releases 1.0 to 1.2 column holds only at 96 beams.
      - 2
    * - longest lag that keeps every image within 900 core cycles
      - 29
-     - 15
-   * - longest lag that keeps ant_ready high
+     - 15, or 14 after a lag of 45 that no pause of the input has followed
+   * - longest lag that leaves the block unchanged (ant_ready high, and the
+       latency back to its figure without backpressure once the lag is made
+       up)
      - 58
      - 44
 
@@ -273,6 +276,16 @@ For example, on the derivative a lapse of 20 cycles during an image's words
 makes that image take 80 core cycles more than without backpressure and each
 later image 8 fewer than the one before, so the third image after it is back
 within 900 core cycles and the tenth has no lag left.
+
+A lag of exactly 45 on the derivative makes the block hold the first sample
+of an image for 2 core cycles. When the last sample of an image falls on a
+clk_half edge that is not a clk_quarter edge, as in the workload test case,
+ant_ready stays high, but the sample queue keeps one sample more for as long
+as the antenna port runs at full rate. Every
+later image then takes 842 core cycles instead of 838, and a later lag keeps
+the images within 900 core cycles only up to 14. The latency returns to 838
+after a pause of the antenna input or a reset of the datapath. In the other
+phase a lag of 45 lowers ant_ready at the image boundary.
 
 Register port
 ~~~~~~~~~~~~~

@@ -1094,13 +1094,17 @@ for the total lag.
      - effect, antenna port at full rate
    * - 1 to 15
      - Every image stays within 900 core cycles, since 838 + 4 L <= 900 up
-       to L = 15 (898, and 840 + 60 = 900 in the other phase).
+       to L = 15 (898, and 840 + 60 = 900 in the other phase). After a lag
+       of 45 the limit is 14 until the input pauses (see below).
    * - 16 to 44
      - The images are late by 4 L core cycles and exceed 900 until the lag
-       is back to 15. The antenna port is not affected.
+       is back to 15. The antenna port is not affected, and once the lag is
+       made up the latency is back to 838.
    * - 45
-     - The gridder waits at an image boundary. ant_ready stays high in the
-       workload's phase and falls in the other one.
+     - In the workload's phase ant_ready stays high, but the gridder keeps
+       one sample more in its queue, and every later image takes 842 core
+       cycles until the input pauses or the datapath is reset. In the other
+       phase ant_ready falls at an image boundary.
    * - 46 and more
      - ant_ready falls at an image boundary.
 
@@ -1132,16 +1136,28 @@ The same sum gives 770 - (782 - 256 + 10) = 234 core cycles, a lag of 58, at
 runs 2 cycles later from the start, which leaves 176 core cycles at 124
 beams, still 44 whole clk_quarter cycles.
 
+So 44 is the longest lag that leaves the block as it was. ant_ready stays
+high, and once the lag is made up every image takes 838 core cycles again.
+
 At a lag of 45 the slot comes 2 cycles late in the workload's phase, and the
 gridder holds image n+4's first sample for one lookup cycle. The sample queue
 takes the sample that arrives meanwhile, and ant_ready, which falls only when
-fewer than two entries are free, stays high. The queue keeps that extra
-sample for as long as the input runs at full rate, so every later image takes
-4 core cycles more (842), and any further wait of the gridder lowers
-ant_ready. In the other phase the slot comes 4 cycles late, the gridder waits
-two lookup cycles and ant_ready falls. From 46 on it falls in either phase at
-the start of image n+4, between images, as in releases 1.x once the output
-buffer and the image store are full.
+fewer than two of the queue's four entries are free, stays high. The queue
+keeps that extra sample for as long as the input runs at full rate. Every
+later image therefore reaches the port 2 core cycles later, its first word
+waits for the next clk_quarter edge, and the latency stays at 842 core cycles
+after the lag is made up (the design review, R124-1). Only a pause of the
+input, which lets the queue drain, or a reset of the datapath brings it back
+to 838. Until then a later lag keeps every image within 900 core cycles only
+up to 14 (842 + 4 x 14 = 898, where 15 gives 902), and any further wait of
+the gridder lowers ant_ready. For example, a lapse of 45 cycles followed,
+once it is made up, by a lapse of 14 gives 842 core cycles between the two
+and at most 898 after the second.
+
+In the other phase the slot comes 4 cycles late at a lag of 45, the gridder
+waits two lookup cycles and ant_ready falls. From 46 on it falls in either
+phase at the start of image n+4, between images, as in releases 1.x once the
+output buffer and the image store are full.
 
 Size at the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1233,16 +1249,18 @@ The flow snaps the result to the site and row grid, and the die adds the
 fixed and its die area joins the derivative's limits as a goal, so that a
 later change which grows it fails.
 
-Before that placement, the two trial syntheses give an estimate (run record
-"Trial netlist placement, 2026-12-24", runs a and b). They put the cells at
-0.787 mm2 at 96 beams and 0.829 mm2 at 128, so 124 beams comes to about
-0.824 mm2. Release 1.0 grew by 0.940 / 0.787 from synthesis to placement,
-which gives about 0.984 mm2 placed and a core near
-(0.984 + 0.913) / 0.52 = 3.65 mm2, about 2340 by 1560 um.
+Before that placement the placed cell area is estimated from synthesis,
+grown by release 1.0's 0.940 / 0.787 from synthesis to placement. The two
+trial syntheses (run record "Trial netlist placement, 2026-12-24", runs a and
+b) put the cells at 0.787 mm2 at 96 beams and 0.829 mm2 at 128, so 124 beams
+comes to about 0.824 mm2, and that gives 0.984 mm2 placed. The derivative's
+own first synthesis has 0.822 mm2 of cells, which gives 0.982 mm2 placed.
+The trial outline was drawn from the second figure,
+(0.982 + 0.913) / 0.52 = 3.644 mm2, snapped to 2338.08 by 1557.36 um.
 
-The trial placement at the estimated outline (2338 by 1557 um) put
-1.000 mm2 of cells in the core, 1,000,428 um2 after scan conversion and
-repair, so
+The trial placement on that outline, with the SRAM read registers fixed as
+described below, put 1.000 mm2 of cells in the core, 1,000,428 um2 after
+scan conversion and repair, so
 
 .. code-block:: text
 
@@ -1265,18 +1283,34 @@ from the outline, so the west column takes the core width less the rows'
 547.9 um. The 28 added output buffer entries sit with the rest of
 beam_output at the east end of band B, beside the beam pins.
 
+The derivative's floorplan also fixes every SRAM read register before global
+placement. Each used data output of the ten macros drives exactly one
+register, 416 in all, and each is placed in the first free row outside the
+macro's 40 um halo, across from its pin. Releases 1.x leave these registers
+to the placer, and on their floorplan the image bank reads meet clk_core
+with about 0.4 ns to spare. On the derivative the added entries push the
+interpolator about 100 um west, and the placer pulls the image bank read
+registers after it, the worst of them four wire buffers from its pin. Without
+the rule the trial placement missed clk_core setup by 0.124 ns on 13 image
+bank read registers, and with it the same outline met setup by +0.181 ns
+(run record "Derivative first synthesis and trial placement, 2026-12-26",
+runs a and b).
+
 Clock trees and scan
 ~~~~~~~~~~~~~~~~~~~~
 
 The targets of Clock trees stand. The tree stage builds the trees in the
 same steps and then sizes each clk_core leaf for its load, which release 1.2
-did as an ECO, so the derivative needs no power ECO. At the estimated outline
-the longest trunk is about 50 um longer than on release 1.x's, some 0.03 ns
-at 0.5 ns per millimetre.
+did as an ECO, so the derivative needs no power ECO. The fixed core is
+38.9 um wider and 26.5 um taller than release 1.x's (2349.12 by 1564.92 um
+against 2310.24 by 1538.46 um). The longest trunk runs up the west column and
+east along band A, so it is about 65 um longer, some 0.033 ns at 0.5 ns per
+millimetre.
 
-Full scan takes the 448 added flops as well, about 6,880 scan flops in the
-eight chains, some 860 a chain. The chains are stitched by location as in
-Modes and scan.
+Full scan covers every flop but the two divider flops, 6,878 of 6,880. The
+chains are stitched by location as in Modes and scan. Chains 0 to 6 hold 860
+flops each, and chain 7 holds 858 with its three lockup latches (run record
+"Derivative first synthesis and trial placement, 2026-12-26").
 
 Power goal
 ~~~~~~~~~~
@@ -1286,9 +1320,19 @@ review, DR-10). It starts from release 1.2's breakdown by unit and group
 (``make power-breakdown BREAKDOWN_OF=baghlan_bf_power``, run record "Release
 1.2 power ECO, 2026-12-26"), because the derivative's leaves are sized for
 their loads as release 1.2's are. Whatever runs once per beam runs 124 times
-an image instead of 96, so that part is scaled by 124 / 96 = 1.292. The
-registers that the derivative adds come on top, and everything else keeps
-release 1.2's figure.
+an image instead of 96, so that work is scaled by 124 / 96 = 1.292. The
+registers that the derivative adds come on top, and everything else does the
+same work per image as in release 1.2.
+
+Sign-off's power is the workload's energy over the workload's length, and
+the derivative's workload is longer. It sends the same 72 images, but the
+beam table takes 248 register writes ahead of the samples instead of 192, so
+the derivative's workload run (the one that measures 838 core cycles of
+latency above) lasts 40,402 core cycles against 37,441 in release 1.2's
+(run G). Every term that follows the activity is therefore scaled by
+37,441 / 40,402 = 0.927. The clock pins of registers on the always-on
+clocks, the always-on clock trees and the leakage toggle or draw at the same
+rate however long the run is, so they keep their figure.
 
 .. list-table::
    :header-rows: 1
@@ -1296,42 +1340,55 @@ release 1.2's figure.
    * - part of release 1.2's breakdown
      - factor
    * - u_beam_table, one read per beam
-     - 124 / 96
+     - (124 / 96 x 0.927) squared on the read term
    * - u_image_bank0 to u_image_bank3, one neighborhood read per beam on
-       port B, beside 64 pixel writes per bank and image on port A
-     - 124 / 96 on the read share, counted from the macro's read and write
-       energy
+       port B
+     - (124 / 96 x 0.927) squared on the read term
+   * - the other SRAM accesses: the banks' 64 pixel writes per image on port
+       A, the transpose and grid buffers and the calibration table
+     - 0.927 squared on the access terms
    * - u_tracker, the rate products and position sums (combinational cells
        and register switching)
-     - 124 / 96
+     - 124 / 96 x 0.927
    * - u_interpolator, whose gated clock opens for each beam
-     - 124 / 96
+     - 124 / 96 x 0.927
    * - u_requantizer (combinational cells and register switching)
-     - 124 / 96
+     - 124 / 96 x 0.927
    * - u_beam_output, the buffer writes and the port words (combinational
        cells, register switching and the beam port's outputs)
-     - 124 / 96
-   * - clock pins of the registers clocked in every cycle, in the units
-       above but the interpolator
+     - 124 / 96 x 0.927
+   * - the other units' logic and register switching, and the FFTs on their
+       gated clocks with their trees
+     - 0.927
+   * - clock pins of the registers on the always-on clocks, the always-on
+       clock trees, leakage
      - 1
    * - 448 added output buffer registers
      - release 1.2's mean power of a u_beam_output register and the clk_core
        tree's power per sink, each times 448
-   * - the other units and macros, and the clock trees apart from the added
-       sinks
-     - 1
 
 Most of a register's power is the internal power of its clock pin, which
-toggles in every core cycle whatever BEAMS is, so only the interpolator's
-registers scale as a whole.
+toggles in every core cycle whatever BEAMS is, so only the registers on
+gated clocks (the interpolator's and the FFTs') follow the activity as a
+whole.
+
+The SRAM terms are squared because of the way the tool reads the SRAM views.
+Each view puts the access energy on the clock pin under a condition such as
+``B_MEN & !B_WEN & B_REN``, and the tool multiplies the duties of the enable
+and the read enable as if they were independent, although they are the same
+net. An access term therefore goes as the square of the enable's duty. An
+image bank's port B enable, for example, is high for 96 core cycles in 520
+in release 1.2 (18.5%) and for 124 in 561 on the derivative (22.1%), so its
+read term grows by (124 / 96 x 0.927) squared = 1.43 where a count of reads
+would give 1.20.
 
 Release 1.2's breakdown reads 65.99 mW in the breakdown session, against
-sign-off's 66.33 mW. Scaled as above it gives 71.67 mW, or 72.04 mW on
-sign-off's scale, which is release 1.1's figure: the 28 added beams take
-about what release 1.2's leaf sizes saved. The goal adds 1.0 mW for the new
-layout on its larger outline and 1.0 mW for the derivative's own workload
-activity, and rounds up to 74.5 mW (run record "Power goal of the 124-beam
-derivative, 2026-12-26").
+sign-off's 66.33 mW, and 34.63 mW of it does not follow the activity. Scaled
+as above the derivative comes to 68.97 mW, or 69.33 mW on sign-off's scale.
+The goal adds 1.0 mW for the new layout on its larger outline and 1.0 mW for
+the derivative's own workload activity on its own netlist, and rounds up to
+71.5 mW (run record "Power goal of the 124-beam derivative, 2026-12-26",
+section Correction for the workload's length).
 
 Unchanged from releases 1.x
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

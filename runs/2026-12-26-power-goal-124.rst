@@ -323,3 +323,114 @@ Not checked
   used.
 * The target prints report_power's table without its Total line (the line is
   in build/baghlan_bf_power/breakdown/power.log).
+
+Correction for the workload's length
+------------------------------------
+
+The derivation above takes release 1.2's workload length for the
+derivative's, images 520 core cycles apart. The derivative's workload case
+sends the same 9,216 samples, but the beam table takes 248 register writes
+ahead of them instead of 192, 383 register operations against 327, and the
+bench's workload run is 2,961 core cycles longer. The workload logs of run
+G's sign-off and of ``signoff run signoff/baghlan_bf124.toml --only
+lock,design,bench`` on the derivative's sources::
+
+    release 1.2   bench: workload, 9216 samples taken ..., 3456 beam words, 328 register accesses, ... 37441 core cycles
+    derivative    bench: workload, 9216 samples taken ..., 4464 beam words, 384 register accesses, ... 40402 core cycles
+
+Run G's power check read workload_ns 259,986.832, or 37,440.5 core cycles,
+so sign-off's window is the bench's run. The derivative's run lasts
+280,551 ns, 561 core cycles an image on average.
+
+Sign-off's power is the workload's energy over the workload's length. The
+rules above scale the energy of an image, so every term that follows the
+activity must also be scaled by 37,441 / 40,402 = 0.9267. This holds for all
+units, not only those on the beam path. What does not follow the activity is
+the clock pin power of registers on the always-on clocks, the always-on clock
+trees and the leakage. We split every instance of the breakdown along that
+line with the clock-only session above. It gives 34.626 mW of release 1.2's
+65.989 mW that does not follow the activity, and the derivative adds
+3.706 mW to it with the new entries' clock pins and their tree. The
+registers on gated clocks (the interpolator's 415 and the 977 of each FFT)
+and the trees below the three clock gates follow the activity as a whole.
+
+The SRAM terms go with the square of the duty, since the tool multiplies the
+duties of an enable and a read or write enable that are the same net (see
+SRAM access power). A bank's port B enable is high for 96 core cycles in 520
+in release 1.2 (18.46%) and for 124 in 561.1 on the derivative (22.10%), so
+the read term grows by (124/96 x 0.9267) squared = 1.433, against 1.668 in
+the derivation above and 1.197 for a linear count. The beam table's reads
+follow the same rule, and the other macros' access terms take 0.9267
+squared = 0.859. We evaluated the Liberty views again as the tool does, with
+the duty and toggle rate of every pin but the clocks scaled. The address and
+data pins count linearly, so the banks' port B terms come to 1.417 times
+release 1.2's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the estimate
+     - above, mW
+     - rule
+     - corrected, mW
+   * - clock pins of the registers on always-on clocks, the always-on trees
+       and leakage, the 448 new entries included
+     - 38.332
+     - x 1
+     - 38.332
+   * - per-beam work outside the SRAMs (the rows scaled by 124/96 above)
+     - 6.412
+     - x 0.9267
+     - 5.942
+   * - the rest of the activity: the other units' logic and register
+       switching, the FFTs on their gated clocks, their gated trees
+     - 22.261
+     - x 0.9267
+     - 20.629
+   * - u_image_bank0 to 3, port B reads
+     - 0.887
+     - duty squared
+     - 0.765
+   * - u_beam_table macro
+     - 0.446
+     - duty squared
+     - 0.385
+   * - the other SRAM terms: the banks' port A, the transpose and grid
+       buffers, the calibration table, the macros' leakage
+     - 3.329
+     - duty squared
+     - 2.918
+   * - total (session)
+     - 71.667
+     -
+     - 68.971
+   * - total at sign-off's scale (x 66.328 / 65.989)
+     - 72.035
+     -
+     - 69.326
+
+The correction takes 2.71 mW off the estimate. The layout margin still
+stands: the outline is now fixed at 2349.12 by 1564.92 um, 3.676 mm2 and
+3.4% larger than release 1.x's 3.554 mm2, where the trial outline above was
+2.4% larger. We keep the same 2.0 mW margin, so
+
+::
+
+    69.33 mW + 2.0 mW = 71.33 mW, goal power_mw at most 71.5 mW
+
+That is 0.8% below release 1.1's 72.04 mW and 7.8% above release 1.2's
+66.33 mW. Note that the activity-dependent part of the corrected estimate is
+30.6 mW, not the 7.7 mW of the per-beam terms named under Margin and goal,
+so the 1.0 mW for the derivative's own activity covers about 3% of it.
+
+Not checked in the correction:
+
+* The derivative's sign-off activity window has not been run. We take it as
+  the bench's workload run, as it is for release 1.2 (37,440.5 against
+  37,441 core cycles).
+* The 56 added beam table writes also add register port, control register
+  and host write activity ahead of the samples. Release 1.2's host writes to
+  the beam table take under 0.01 mW, and the change is not counted.
+* The split by instance and the second evaluation of the SRAM views were run
+  by hand on the breakdown's tables and the clock-only session, like the
+  attribution above, and are not part of ``make power-breakdown``.
