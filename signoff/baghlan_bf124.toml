@@ -8,13 +8,15 @@ synth = "build/baghlan_bf124/1_synth.v"
 odb = "build/baghlan_bf124/6_final.odb"
 gds = "build/baghlan_bf124/6_final.gds"
 
-# Power goal, set before the first full run from release 1.2's breakdown with the beam-path units
-# scaled by 124/96 and the 448 new output buffer registers added, 72.04 mW in sign-off's terms, with
-# 2.0 mW for the new layout and the derivative's own workload (run record "Power goal of the
-# 124-beam derivative, 2026-12-26")
+# Power goal from release 1.2's breakdown with the beam-path units scaled by 124/96 and the 448 new
+# output buffer registers added, with 2.0 mW for the new layout and the derivative's own workload
+# (run record "Power goal of the 124-beam derivative, 2026-12-26"). Set at 74.5 mW before the first
+# full run, it was lowered to 71.5 mW before that run's sign-off, once the design review (R124-3)
+# found that the derivative's workload lasts 561 core cycles an image, not release 1.2's 520, which
+# dilutes every activity term: 69.33 mW in sign-off's terms.
 [[goal]]
 figure = "power_mw"
-max = 74.5
+max = 71.5
 
 # Outline from the trial placement: core 2349.12 x 1564.92 um at 52% and 1.5:1, die 2400.00 x
 # 1617.84 um with the ring margin (run record "Derivative first synthesis and trial placement,
