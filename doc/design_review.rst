@@ -257,3 +257,111 @@ netlists, where release 1.0's failed them.
      - The specification asks for rst_n low across the fall of test_mode and
        a div_sync after its release, as the integration notes already did.
      - none
+
+Derivative at 124 beam slots
+----------------------------
+
+The plan's derivative section was first written for 128 beam slots and
+reviewed by a reviewer who had only the requirements, the plan and release
+1.x's documents and RTL, which gave DR-9 and DR-10. The derivative's
+specification section (Derivative at 124 beam slots) then had the same kind
+of review: a reviewer who had no part in it worked the rates, the lapse
+arithmetic, the ant_ready limit, the sizes, the outline, the power goal, the
+register map and the resets through it, partly by scratch simulations of the
+derivative's RTL with its bench, which gave R124-1 to R124-6. The bench rows
+name runs of the derivative's bench (signoff run
+signoff/baghlan_bf124.toml, runs on the RTL and, in the first full pass, on
+both netlists).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-9
+     - At 128 beams the beam port carries 64 words in the 64 clk_quarter
+       cycles of an image, and at 128 antennas the antenna port is full too.
+       A lapse of beam_ready of 14 cycles makes every later image take
+       846 + 56 = 902 core cycles, lapses add up, and from a total of about 44
+       cycles ant_ready falls at every image boundary.
+     - high
+     - BEAMS = 124, which leaves two idle port cycles per image. A lapse of L
+       cycles is made up after L / 2 images, up to 15 keeps every image
+       within 900 core cycles, and the detection block must take 62 of every
+       64 cycles on average (the specification and the interface
+       specification).
+     - bench run test=backpressure at 124 beams: one lapse of 32 cycles under
+       full-rate input, worst latency 966, back within 900 at the ninth image
+       after it (16 allowed), ant_ready high throughout, every image against
+       the model
+   * - DR-10
+     - The derivative's power goal was to be release 1.2's power plus the
+       added registers, but everything per beam runs 124 / 96 times as often,
+       so the first full run would miss a goal that was wrong.
+     - medium
+     - The goal scales the beam-path part of release 1.2's breakdown by
+       124 / 96 and adds the 448 new registers, set before the first full run.
+     - run record "Power goal of the 124-beam derivative, 2026-12-26", and
+       sign-off's power check in the first full pass
+   * - R124-1
+     - A lag of 45 cycles keeps ant_ready high in the workload's phase, but
+       the gridder waits one lookup cycle and the sample queue keeps one
+       extra sample for as long as the input runs at full rate. The latency
+       without backpressure then stays at 842 core cycles, and a later lapse
+       of 15 cycles gives 902.
+     - medium
+     - The specification, the interface specification and the integration
+       notes give 44 as the longest lag that leaves the block unchanged, and
+       a within-900 lag of 14 after a lag of 45 that no pause of the input
+       has followed.
+     - bench run test=backpressure at 124 beams: a second lapse of 45 cycles
+       (842 afterwards, ant_ready high) and a third of 14 (every image within
+       900)
+   * - R124-2
+     - The outline was fixed, but nothing guarded it: a larger cell area in
+       the floorplan script gave a 5% larger die that still passed the
+       floorplan check's band and sign-off.
+     - low
+     - A die area goal of 3.883 mm2 in the derivative's sign-off
+       configuration until the outline joins its limits.
+     - sign-off's goals check in the first full pass
+   * - R124-3
+     - The power goal assumed release 1.2's workload length, 520 core cycles
+       an image, but the derivative's workload writes 56 more beam table words
+       and lasts 561. Every activity term is diluted by 0.927, so the goal was
+       about 3 mW loose.
+     - low
+     - The run record's correction rescales the activity by the derivative's
+       workload length, with the SRAM read terms squared as the tool counts
+       them, 69.33 mW, and the goal is 71.5 mW, set before the first full
+       pass's sign-off.
+     - sign-off's power check in the first full pass
+   * - R124-4
+     - The specification still held a placeholder for the measured latency.
+     - low
+     - The measured 838 core cycles, from the derivative's workload run.
+     - bench run test=workload at 124 beams
+   * - R124-5
+     - Figures were overtaken by the fixed outline and the trial placement:
+       the trunk length, the outline in the power record's margin, the scan
+       flop count and the placed-area estimate, and the integration notes'
+       example gave the wrong image for the fall of ant_ready.
+     - low
+     - The figures are those of the fixed outline (65 um more trunk, 0.033 ns)
+       and the trial record (6,878 scan flops), and the example is worked
+       image by image.
+     - check_clocks and the scan shift simulation on the derivative's final
+       database
+   * - R124-6
+     - The floorplan fixes the 416 SRAM read registers across from their
+       pins, which the derivative's setup at placement depends on, but the
+       specification did not say so.
+     - low
+     - The specification's section Outline and floorplan gives the rule and
+       its reason.
+     - the flow's timing report at detailed placement in CI (make
+       d124-ci-flow)
