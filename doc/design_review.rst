@@ -319,8 +319,9 @@ both netlists).
        a within-900 lag of 14 after a lag of 45 that no pause of the input
        has followed.
      - bench run test=backpressure at 124 beams: a second lapse of 45 cycles
-       (842 afterwards, ant_ready high) and a third of 14 (every image within
-       900)
+       (worst 1018, within 900 again after 15 images, 842 afterwards,
+       ant_ready high) and a third of 14 (worst 898, back to 842); scratch
+       copies with 46, 44 or 15 in place of these lapses fail
    * - R124-2
      - The outline was fixed, but nothing guarded it: a larger cell area in
        the floorplan script gave a 5% larger die that still passed the
