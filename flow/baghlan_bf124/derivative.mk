@@ -78,13 +78,14 @@ d124-checks:
 		NETLIST=$(V)/6_final.v NETLIST_CHECKS=$(D124_CHECKS) DIVIDER_ODB=$(V)/6_final.odb \
 		DIVIDER_SPEF=$(V)/6_final.spef DIVIDER_CASES=all
 
-# Build from an empty folder, sign-off and the project's checks. The checks run whatever the
-# verdict, and make fails if either failed.
+# Build from an empty folder, then sign-off and the project's checks side by side. The checks run
+# whatever the verdict, and make fails if either failed.
 signoff-124: d124-sources
 	$(D124_MAKE) final
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(D124).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(D124); echo $$? > $(BUILD)/signoff/$(D124).status
-	$(MAKE) -k d124-checks > $(BUILD)/signoff/$(D124)-checks.log 2>&1; echo $$? > $(BUILD)/signoff/$(D124)-checks.status
+	{ signoff run signoff/$(D124).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(D124); echo $$? > $(BUILD)/signoff/$(D124).status; } & \
+	{ $(MAKE) -k d124-checks > $(BUILD)/signoff/$(D124)-checks.log 2>&1; echo $$? > $(BUILD)/signoff/$(D124)-checks.status; } & \
+	wait
 	cat $(BUILD)/signoff/$(D124)-checks.log
 	@for run in $(D124) $(D124)-checks; do echo "$$run: exit $$(cat $(BUILD)/signoff/$$run.status)"; done
 	@exit $$(cat $(BUILD)/signoff/$(D124).status $(BUILD)/signoff/$(D124)-checks.status | sort -n | tail -1)
