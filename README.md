@@ -7,7 +7,9 @@ complex sky field, and reads that field at BEAMS moving sky positions by
 bilinear interpolation, giving 8+8-bit beams. It runs on a 144 MHz core clock
 with on-block divide-by-2 and divide-by-4 clocks for its antenna and beam
 ports and an asynchronous 25 MHz register port, and it is signed off flat as
-one level, `baghlan_bf`, with ten kit SRAMs.
+one level, `baghlan_bf`, with ten kit SRAMs. Releases 1.x carry 96 beam
+slots. A derivative at 124 beam slots, level `baghlan_bf124`, has its own
+outline and is in its first full pass towards release 2.0.
 
 ![Routed layout of release 1.2, core 2310 x 1540 um](runs/routed_release_1_2.png)
 
@@ -85,11 +87,12 @@ at the fast corner), are listed in the release notes.
 
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF
 PASS signs a release off, from `signoff run signoff/baghlan_bf.toml` for
-release 1.0, `signoff/baghlan_bf_resync.toml` for release 1.1 and
-`signoff/baghlan_bf_power.toml` for release 1.2. It also uses Yosys (with
+release 1.0, `signoff/baghlan_bf_resync.toml` for release 1.1,
+`signoff/baghlan_bf_power.toml` for release 1.2 and
+`signoff/baghlan_bf124.toml` for the derivative. It also uses Yosys (with
 read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
-module (`$PYTHON_EXE`), Python 3 with NumPy, make, GNU patch for release
-1.1's copy of the sources, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`
+module (`$PYTHON_EXE`), Python 3 with NumPy, make, GNU patch for the
+patched copies of the sources, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`
 with the OpenROAD flow platform data in `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 ## Building and testing
@@ -106,6 +109,11 @@ bench's runs with its probes inside release 1.0's RTL (`make bench`), the
 flow through detailed placement with its timing, floorplan and scan chain
 checks (`make ci-flow`), `signoff run --early` on the placed database (`make
 early`), and the self-tests of the project's layout and pin order checks.
+Beside that, with its own log, it runs the derivative's part: `signoff run
+signoff/baghlan_bf124.toml --only lock,design,bench` (`make d124-bench`),
+its flow through detailed placement with the same timing, floorplan and
+chain checks (`make d124-ci-flow`) and `signoff run --early` on its placed
+database (`make d124-early`).
 From a clean clone of commit c8fe266 with an empty HOME it passed in 21.4
 minutes at four threads, with run G's `make signoff` running beside it; on
 an idle machine it took 14.3 minutes at commit ec15c90, which runs the same
@@ -120,6 +128,7 @@ Each release builds on the one before:
 | `make power-final` | release 1.2: the leaf sizes probed and chosen in every mode and corner, the resize on release 1.1's database, routing, timing on sign-off's parasitics (flow/baghlan_bf/power.mk) | build/baghlan_bf_power |
 | `make signoff` | all three, `signoff run` on each configuration while the next release is built, then the project's checks on all three databases side by side; fails if any of them failed | build/signoff |
 | `make views` | the hand-off views from release 1.2's database, each read back (`VIEWS_BUILD=build/baghlan_bf_resync` for release 1.1's) | build/baghlan_bf_power/views |
+| `make signoff-124` | the derivative from an empty build folder to GDS, then `signoff run signoff/baghlan_bf124.toml` and the project's checks on its database side by side; fails if either failed | build/baghlan_bf124, build/signoff, build/checks_124 |
 | `make power-breakdown` | power by group, unit and cell, and the slack of the cells that have a smaller size, from a sign-off run's workload activity (`BREAKDOWN_OF=baghlan_bf_power` for release 1.2) | build/baghlan_bf_resync/breakdown |
 
 `SIGNOFF_FLAGS=--record` records the configurations' figures in
@@ -151,14 +160,14 @@ read-back to fail.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; top baghlan_bf; release 1.0's, frozen |
 | tb/ | the top-level testbench and its run script, release 1.0's |
-| eco/ | release 1.1's changes to rtl/ and tb/, as patches that make applies to a copy |
-| designs/ | the design file of the patched copy |
+| eco/ | release 1.1's changes to rtl/ and tb/, and the derivative's (beams124_*), as patches that make applies to a copy |
+| designs/ | the design files of the patched copies, release 1.1's and the derivative's |
 | model/ | the bit-exact reference model, the case generator and the model's tests |
-| tests/cases/ | vectors written by model/generate_cases.py |
+| tests/cases/ | vectors written by model/generate_cases.py; the derivative's in tests/cases/beams124 |
 | constraints/ | func.sdc, shift.sdc, and func_scan.sdc for the scan ports in functional mode |
-| flow/ | the Tcl flow library (lib/) and the block's setup, floorplan, clock and ECO files, with the two ECO releases' make fragments |
+| flow/ | the Tcl flow library (lib/) and the block's setup, floorplan, clock and ECO files, with the two ECO releases' make fragments; the derivative's block files and make fragment in flow/baghlan_bf124 |
 | scripts/ | report parsing, the power breakdown and the project's own layout and clock checks |
 | checks/ | the netlist simulations, the checks' make fragments and their self-tests |
-| signoff/ | the locked limits and the three releases' sign-off configurations |
+| signoff/ | the locked limits and the sign-off configurations of the three releases and the derivative |
 | doc/ | specification, interface, design review, integration notes, release notes |
 | runs/ | run records, the table of runs and the layout pictures |
