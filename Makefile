@@ -180,11 +180,13 @@ $(B)/5_4_eco.odb: $(B)/5_4_eco.key
 	$(call eco_round,5_4_eco,5_3_eco)
 
 # Final database, netlist and parasitics
-$(B)/6_final.key: $(B)/5_4_eco.odb $(LIB_DIR)/final.tcl $(SDC) $(SETUP) FORCE
+# A block with a closing stage after the ECO rounds names it in FINAL_FROM.
+FINAL_FROM ?= 5_4_eco
+$(B)/6_final.key: $(B)/$(FINAL_FROM).odb $(LIB_DIR)/final.tcl $(SDC) $(SETUP) FORCE
 	$(stage_key)
 
 $(B)/6_final.odb: $(B)/6_final.key
-	$(call run,6_final,$(OPENROAD) $(LIB_DIR)/final.tcl)
+	$(call run,6_final,env FINAL_IN=$(B)/$(FINAL_FROM).odb $(OPENROAD) $(LIB_DIR)/final.tcl)
 
 # GDS
 # KLayout reads the DEF with a run-time copy of the platform's technology file that names every

@@ -3,9 +3,13 @@ include = ["signoff/baghlan_bf124.limits.toml", "signoff/baghlan_bf124.sources.t
 design = "designs/baghlan_bf124.json"
 patience = 4
 
+# The closing stage signs off the parasitics of the ECO rounds' database, by -D odb_stage
+[vars]
+odb_stage = "6_final"
+
 [files]
 synth = "build/baghlan_bf124/1_synth.v"
-odb = "build/baghlan_bf124/6_final.odb"
+odb = "build/baghlan_bf124/$odb_stage.odb"
 gds = "build/baghlan_bf124/6_final.gds"
 
 # Power goal from release 1.2's breakdown with the beam-path units scaled by 124/96 and the 448 new

@@ -12,7 +12,7 @@ D124_RTL_PATCHES := eco/resync_rtl.patch eco/beams124_rtl.patch
 D124_BENCH_PATCHES := eco/resync_bench.patch eco/beams124_bench.patch
 D124_CHECKS := $(BUILD)/checks_124
 D124_MAKE = $(MAKE) --no-print-directory DESIGN=$(D124) FLOW_DIR=$(D124_FLOW) RTL_FILES="$(D124_RTL_FILES)" \
-	CTS_LEAF_SCRIPT=$(D124_FLOW)/cts_leaves.tcl
+	CTS_LEAF_SCRIPT=$(D124_FLOW)/cts_leaves.tcl FINAL_FROM=5_5_timing
 
 .PHONY: d124-sources d124-power-sources d124-picture d124-bench d124-synth d124-place d124-final d124-function d124-early d124-ci-flow d124-checks signoff-124
 
@@ -48,6 +48,41 @@ d124-place: $(V)/rtl.done
 
 d124-final: $(V)/rtl.done
 	$(D124_MAKE) final
+
+# Hold on sign-off's parasitics
+# signoff extracts the routed database at its three corners, and a session for each mode and corner
+# mends every hold endpoint below the floor with a delay cell. Fill and routing follow only if a
+# session took the fill out.
+D124_SESSIONS := func.slow func.typical func.fast shift.slow shift.typical shift.fast
+D124_SPEF_NAMES := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+D124_PARASITICS := $(BUILD)/signoff/$(D124)_parasitics
+
+$(V)/5_5_timing.key: $(V)/5_4_eco.odb $(D124_FLOW)/eco_timing.tcl $(D124_FLOW)/eco.tcl $(LIB_DIR)/eco_route.tcl \
+		$(SDC) constraints/shift.sdc $(SETUP) signoff/$(D124).toml FORCE
+	$(stage_key)
+
+$(V)/5_5_timing.odb: $(V)/5_5_timing.key
+	@echo "$(D124): 5_5_timing parasitics"
+	signoff run signoff/$(D124).toml --only parasitics -D odb_stage=5_4_eco --out $(D124_PARASITICS) \
+		> $(V)/5_5_timing_parasitics.log 2>&1 || { tail -5 $(V)/5_5_timing_parasitics.log; exit 1; }
+	cp $(V)/5_4_eco.odb $(V)/5_5_timing.in.odb
+	@for session in $(D124_SESSIONS); do \
+		mode=$${session%.*}; corner=$${session#*.}; \
+		spef=$$(for pair in $(D124_SPEF_NAMES); do test $${pair%%:*} = $$corner && echo $${pair#*:}; done); \
+		echo "$(D124): 5_5_timing $$mode $$corner"; \
+		env MODE=$$mode CORNER=$$corner ECO_IN=$(V)/5_5_timing.in.odb ECO_OUT=$(V)/5_5_timing.out.odb \
+			ECO_SPEF=$(D124_PARASITICS)/parasitics/$$spef.spef $(OPENROAD) $(D124_FLOW)/eco_timing.tcl \
+			> $(V)/5_5_timing.$$session.log 2>&1 || { tail -20 $(V)/5_5_timing.$$session.log; exit 1; }; \
+		mv $(V)/5_5_timing.out.odb $(V)/5_5_timing.in.odb; \
+	done
+	@if grep -q 'fill removed, route again' $(V)/5_5_timing.*.log; then \
+		echo "$(D124): 5_5_timing route"; \
+		env ROUTE_IN=$(V)/5_5_timing.in.odb ROUTE_OUT=$@ ROUTE_REPORT=$(V)/5_5_timing \
+			$(OPENROAD) $(LIB_DIR)/eco_route.tcl > $(V)/5_5_timing_route.log 2>&1 || { tail -20 $(V)/5_5_timing_route.log; exit 1; }; \
+	else \
+		cp $(V)/5_4_eco.odb $@; \
+	fi
+	rm -f $(V)/5_5_timing.in.odb
 
 # Static drop feed points from the derivative's floorplan, committed as signoff/baghlan_bf124.sources.toml
 d124-power-sources: $(V)/rtl.done
