@@ -25,7 +25,3 @@ set eco_cap_margin 15
 # buffer at its pin.
 set eco_macro_cap_limit 0.064
 set eco_macro_buffer sg13g2_buf_4
-
-# The closing stage on sign-off's parasitics mends every hold endpoint below this floor, so the
-# routes that fill and the router move afterwards keep a few picoseconds.
-set eco_signoff_hold_floor 0.010

@@ -29,10 +29,12 @@ figures before
 report_checks -path_delay min -format summary -group_path_count 5 -endpoint_path_count 1
 
 # Hold repair below the floor
+# The floor leaves a few picoseconds for the routes that fill and the router move afterwards.
+set hold_floor 0.010
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 set tag [string map {typical typ} $mode$corner]
-set ends [find_timing_paths -path_delay min -slack_max $eco_signoff_hold_floor -group_path_count 1000 -endpoint_path_count 1]
+set ends [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 1000 -endpoint_path_count 1]
 set mended 0
 if {[llength $ends]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
