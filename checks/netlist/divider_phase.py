@@ -79,7 +79,8 @@ def flop_behind(netlist, port):
 
 
 def deepest_register(netlist, root):
-    """The register furthest from a root mux in buffer levels, first in netlist order among equals."""
+    """The register furthest from a root mux in buffer levels, first in netlist order among equals.
+    The search stops at clock gates, whose registers may see no edge in the measured window."""
     loads = netlist.loads()
     cell, pins = netlist.instances[root]
     front = [(pins["X"][0], 0)]
@@ -95,8 +96,8 @@ def deepest_register(netlist, root):
             if is_flop(cell) and pin == "CLK":
                 if best is None or depth > best[0]:
                     best = (depth, instance)
-            elif re.match(r"sg13g2_(buf|inv|dlygate)", cell) or "GCLK" in pins:
-                output = pins.get("X") or pins.get("Y") or pins.get("GCLK")
+            elif re.match(r"sg13g2_(buf|inv|dlygate)", cell):
+                output = pins.get("X") or pins.get("Y")
                 front.append((output[0], depth + 1))
     return best[1] if best else None
 
