@@ -41,20 +41,24 @@ if {[llength $ends]} {
     remove_fillers
     global_route -start_incremental
 }
+# The paths are read out first, because a buffer insertion leaves the timer's path objects stale.
+set misses {}
 foreach end $ends {
     set pin [get_property $end endpoint]
-    set slack [get_property $end slack]
-    if {[get_property $pin is_port]} {
-        puts [format "%s: hold %.3f ns at a port, left" [get_full_name $pin] $slack]
+    lappend misses [list [get_full_name $pin] [get_property $end slack] [get_property $pin is_port] [get_property $pin slack_max]]
+}
+foreach miss $misses {
+    lassign $miss name slack is_port setup
+    if {$is_port} {
+        puts [format "%s: hold %.3f ns at a port, left" $name $slack]
         continue
     }
-    set setup [get_property $pin slack_max]
     if {$setup eq "" || $setup < $eco_delay_setup} {
-        puts [format "%s: hold %.3f ns, setup %s ns, left" [get_full_name $pin] $slack $setup]
+        puts [format "%s: hold %.3f ns, setup %s ns, left" $name $slack $setup]
         continue
     }
-    puts [format "%s: hold %.3f ns, delay cell" [get_full_name $pin] $slack]
-    insert_buffer -buffer_cell $eco_delay_cell -load_pins $pin \
+    puts [format "%s: hold %.3f ns, delay cell" $name $slack]
+    insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $name] \
         -buffer_name signoff_hold_${tag}_$mended -net_name signoff_hold_${tag}_$mended
     incr mended
 }
