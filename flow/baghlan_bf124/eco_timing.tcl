@@ -35,17 +35,18 @@ set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 set tag [string map {typical typ} $mode$corner]
 set ends [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 1000 -endpoint_path_count 1]
-set mended 0
-if {[llength $ends]} {
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    remove_fillers
-    global_route -start_incremental
-}
-# The paths are read out first, because a buffer insertion leaves the timer's path objects stale.
+# The paths are read out first, because taking out the fill or inserting a buffer leaves the
+# timer's path objects stale.
 set misses {}
 foreach end $ends {
     set pin [get_property $end endpoint]
     lappend misses [list [get_full_name $pin] [get_property $end slack] [get_property $pin is_port] [get_property $pin slack_max]]
+}
+set mended 0
+if {[llength $misses]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    remove_fillers
+    global_route -start_incremental
 }
 foreach miss $misses {
     lassign $miss name slack is_port setup
@@ -88,11 +89,11 @@ if {$mended} {
     }
     figures after
 }
-if {[llength $ends]} {
+if {[llength $misses]} {
     global_route -end_incremental
 }
 puts "$label: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
-if {[llength $ends]} {
+if {[llength $misses]} {
     puts "$label: fill removed, route again"
 }
 write_db $::env(ECO_OUT)
