@@ -25,23 +25,21 @@ proc figures {when} {
     report_tns -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+# Hold misses below the floor
+# The floor leaves a few picoseconds for the routes that fill and the router move afterwards. The
+# paths are read out before any report or change, since a later read of them crashed the timer.
+set hold_floor 0.010
+set misses {}
+foreach end [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 1000 -endpoint_path_count 1] {
+    lappend misses [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+}
+
 figures before
 report_checks -path_delay min -format summary -group_path_count 5 -endpoint_path_count 1
 
-# Hold repair below the floor
-# The floor leaves a few picoseconds for the routes that fill and the router move afterwards.
-set hold_floor 0.010
+# Hold repair
 set block [ord::get_db_block]
-set cells_before [llength [$block getInsts]]
 set tag [string map {typical typ} $mode$corner]
-set ends [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 1000 -endpoint_path_count 1]
-# The paths are read out first, because taking out the fill or inserting a buffer leaves the
-# timer's path objects stale.
-set misses {}
-foreach end $ends {
-    set pin [get_property $end endpoint]
-    lappend misses [list [get_full_name $pin] [get_property $end slack] [get_property $pin is_port] [get_property $pin slack_max]]
-}
 set mended 0
 if {[llength $misses]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -49,11 +47,12 @@ if {[llength $misses]} {
     global_route -start_incremental
 }
 foreach miss $misses {
-    lassign $miss name slack is_port setup
-    if {$is_port} {
+    lassign $miss name slack
+    if {[get_ports -quiet $name] ne ""} {
         puts [format "%s: hold %.3f ns at a port, left" $name $slack]
         continue
     }
+    set setup [get_property [get_pins $name] slack_max]
     if {$setup eq "" || $setup < $eco_delay_setup} {
         puts [format "%s: hold %.3f ns, setup %s ns, left" $name $slack $setup]
         continue
@@ -92,7 +91,7 @@ if {$mended} {
 if {[llength $misses]} {
     global_route -end_incremental
 }
-puts "$label: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+puts "$label: $mended delay cells added"
 if {[llength $misses]} {
     puts "$label: fill removed, route again"
 }
