@@ -8,6 +8,59 @@ one's final database, so rtl/, tb/ and the flow up to 6_final stay release
 fragment, its own sign-off configuration with the same locked limits and a
 frozen table, and its own targets. A release is named by its commit.
 
+Derivative at 124 beam slots, not released
+------------------------------------------
+
+The derivative, level baghlan_bf124, carries 124 beam slots with release
+1.1's function and is laid out afresh on its own outline, 2349.12 by
+1564.92 um of core. It is to be released as 2.0 once its outline has joined
+its limits and its closure is done. Its sources are rtl/ with
+eco/resync_rtl.patch and eco/beams124_rtl.patch, its bench release 1.1's with
+eco/beams124_bench.patch, its cases tests/cases/beams124, and
+flow/baghlan_bf124 holds its block files and make fragment. ``make
+signoff-124`` builds it from an empty build folder and signs it off with
+signoff/baghlan_bf124.toml. Releases 1.0 to 1.2 are unchanged by it: at the
+derivative's commits, every stage key of the three releases equals run G's,
+so ``make final eco-final power-final`` rebuilds nothing (run record
+"Derivative first full pass, 2026-12-26").
+
+Its first full pass (runs H and H1) missed hold at the fast corner by
+0.007 ns on one SRAM address pin, and a closing stage on sign-off's
+parasitics now mends hold below +0.010 ns with delay cells (run H2). The
+run record gives the figures.
+
+Known weaknesses of the derivative, found while building it:
+
+* In shift mode at the slow corner test_clk reaches the core tree's latest
+  register 2.926 ns after the port, 0.074 ns inside the 3.0 ns target, and
+  the four trees' means spread by 0.194 ns. The specification sets no target
+  for the spread.
+* The worst setup path, on the datapath reset net from u_clock_reset, carries
+  two delay cells of 0.62 and 0.68 ns that hold repair put there, and had
+  +0.046 ns in the first pass. They were not looked into.
+* The closing stage reads one extraction for every session, so the
+  shift-mode sessions see the nets that a functional session added without
+  parasitics, and three SRAM pins got a second delay cell.
+* The beam port's lapse behaviour is tested in the workload's phase only,
+  with one place for each lapse. The limits of 15 and 44 cycles in the other
+  phase rest on the specification's arithmetic and on scratch runs, as do the
+  results for lapses of 44, 46 and 15 given in the bench patch's header.
+* By the specification's own sum a lag of 59 cycles at 96 beams would step
+  the latency by 4 core cycles as a lag of 45 does at 124. It has not been
+  simulated on releases 1.x.
+* signoff's power model multiplies the SRAM views' enable and read enable
+  duties as if independent, though they are one net, so about 2.5 mW of
+  access power is counted where counting each access once gives about 12 mW
+  (run record "Power goal of the 124-beam derivative, 2026-12-26"). Every
+  release's power figure and goal is in the tool's model. The sign-off power
+  check passes, so no row stands for it.
+* The workload's power window includes the table loads at its start, so the
+  images come 561 core cycles apart on average, not 256.
+* The derivative's views, its ``--release`` run and the views self-test were
+  not run.
+* Release 1.1's weaknesses below hold for the derivative too, and its two
+  mutant survivors are release 1.1's.
+
 Release 1.2, power ECO
 ----------------------
 

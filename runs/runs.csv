@@ -24,3 +24,5 @@ run,commit,stage reached,outline um,BEAMS,cells,cell area mm2,utilization %,clk_
 2026-12-26-derivative-trial-a,0d4e70f,3_3 detail placement,2338 x 1557,124,61208,1.006 (placed),52.7,-0.124,-0.76,-0.530,not routed,not routed,"estimated outline; 13 image bank read registers far from their pins miss setup"
 2026-12-26-derivative-trial-b,5a85a6e,3_3 detail placement,2338 x 1557,124,61208,1.000 (placed),52.5,+0.181,0,-0.450,not routed,not routed,"416 SRAM read registers fixed across from their pins"
 2026-12-26-derivative-trial-c,3ca04b8,3_3 detail placement,2349 x 1565,124,61208,1.000 (placed),52.0,+0.310,0,-0.440,not routed,not routed,"outline derived from trial b's 1.000 mm2; early sign-off passes 4 checks"
+2026-12-26-derivative-first-pass,fd77b49,6_final GDS from an empty build folder (run H) and whole sign-off with every project check on it (run H1 at 6c90f58),2349 x 1565,124,61208,1.042 (routed),53.2,+0.046,0,-0.007,0 (global route),0,"SIGNOFF FAIL: slack (hold -0.0069 ns at the fast corner in both modes, u_cal_table A_ADDR[4]) and record (no --record); power 67.60 mW against a goal of 71.5; 934 of 937 leaves buf_2; clk_core skew 0.491 ns, insertion 2.813 ns; divider-phase failed on its probe through a clock gate; every other project check passed"
+2026-12-26-derivative-closing-stage,3ce8752,closing stage on sign-off's parasitics and 6_final on run H's build folder; whole sign-off and every project check (run H2),2349 x 1565,124,61208,1.042 (routed),53.2,+0.046,0,+0.011,not reported by the incremental router,0,"SIGNOFF PASS baghlan_bf124, 29 checks, figures recorded; 7 delay cells on four SRAM input pins; power 67.60 mW against 71.5; every project check passes; 84 min"

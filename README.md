@@ -28,8 +28,18 @@ three configurations, baghlan_bf (release 1.0), baghlan_bf_resync (release
 1.1) and baghlan_bf_power (release 1.2), and every project check passed on
 all three databases.
 
+The derivative at 124 beam slots, baghlan_bf124, has release 1.1's function
+on an outline of its own, 2349.12 by 1564.92 um of core at 52% from its trial
+placement. Its first full pass from an empty build folder (run H, commit
+fd77b49) missed hold at the fast corner by 0.007 ns on one SRAM address pin.
+A closing stage on sign-off's parasitics mends that class, and on the same
+build folder (run H2, commit 3ce8752) `signoff run signoff/baghlan_bf124.toml`
+gave SIGNOFF PASS with 29 checks and every project check passed (run record
+"Derivative first full pass, 2026-12-26"). It is not a release: its outline
+has not joined its limits, and its closure, views and release run follow.
+
 The release notes, [doc/releases.rst](doc/releases.rst), give each release's
-change, commit, run and known weaknesses.
+change, commit, run and known weaknesses, and the derivative's.
 
 ## Targets and results
 
@@ -63,6 +73,23 @@ same commit's first build on the working build folder.
 | TopMetal2 | none in the layout | 0 shapes | 0 shapes |
 | four-state reset, scan shift, divider phase | pass | pass; 8 chains, 6,430 flops, 3 lockup latches; 10 pulses and 16 pairs at zero delay and with slow and fast SDF | pass, the same cases |
 
+The derivative's figures, from run H2 (the closing stage and sign-off on the
+database that run H built from an empty folder):
+
+| target | specification or goal | derivative, baghlan_bf124 (run H2) |
+|---|---|---|
+| image time, latency, beams per image | at most 256, at most 900, at least 124 | 256.00, 838, 124 (BEAMS = 124) |
+| bench, mutants, coverage | all pass; 26 of 30 and 14 of 20; 90% | 17 of 17, gate simulation 24 of 24; 28 of 30 and 20 of 20; 99.8% and 99.1% |
+| cells at the first synthesis | at most 124,000 | 61,208 without buffers and ties |
+| outline | 52% at about 1.5:1; die area goal 3.883 mm2 | core 2349.12 x 1564.92 um, 52.0% placed, 53.2% routed |
+| setup and hold, every mode and corner | met | +0.046 ns (func, slow), +0.011 ns (fast, both modes) |
+| power, workload, typical corner | goal at most 71.5 mW | 67.60 mW, 16.77 mW in the clock |
+| insertion delay from the port | at most 3.0 ns | 2.813 ns (clk_core, func, slow); 2.926 ns in shift mode |
+| skew within a domain, at crossing registers | at most 0.6 ns | 0.491 / 0.306 / 0.231 ns (clk_core, slow / typical / fast); crossings 0.228 ns at most |
+| crossings between clk_core and the divided clocks | met, no multicycle | worst setup +0.892 ns, worst hold +0.316 ns |
+| routing, antennas, DRC, LVS, static drop | clean; 3% | clean; 0.17% |
+| four-state reset, scan shift, divider phase, TopMetal2 | pass | pass; 8 chains, 6,878 flops, 3 lockup latches; 0 TopMetal2 shapes |
+
 The records behind these figures are in [runs/](runs/): the table of runs in
 runs/runs.csv, every configuration's sign-off figures in runs/signoff.csv,
 and a run record for each run that decided something.
@@ -76,7 +103,9 @@ on the routed database, release 1.1's resynchronization ECO, release 1.2's
 power ECO, the hand-off views, the hand-written pin order, and the project's
 own checks.
 
-Nothing stands in signoff/pending. Release 1.2 raises the worst hold from
+The derivative's specification section, its review rows, its bench and
+cases, its flow and its first full pass have landed, and its known
+weaknesses are in the release notes. Nothing stands in signoff/pending. Release 1.2 raises the worst hold from
 +0.009 to +0.023 ns, because a smaller leaf delays the launching register of
 release 1.1's worst hold path. The known weaknesses of every release, and
 what release 1.2 leaves open (the buf_16 inside the clk_core tree, a faster
@@ -114,10 +143,10 @@ signoff/baghlan_bf124.toml --only lock,design,bench` (`make d124-bench`),
 its flow through detailed placement with the same timing, floorplan and
 chain checks (`make d124-ci-flow`) and `signoff run --early` on its placed
 database (`make d124-early`).
-From a clean clone of commit c8fe266 with an empty HOME it passed in 21.4
-minutes at four threads, with run G's `make signoff` running beside it; on
-an idle machine it took 14.3 minutes at commit ec15c90, which runs the same
-targets.
+From a clean clone of commit 3ce8752 with an empty HOME, both parts passed in
+21.7 minutes at four threads each, with the derivative's sign-off (run H2)
+running beside them. Without the derivative's part it took 14.3 minutes on an
+idle machine at commit ec15c90.
 
 Each release builds on the one before:
 
