@@ -240,8 +240,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 3ce8752 with an empty HOME passed in 21.7
-minutes, with run H2 on the machine beside it. The derivative's part ran
-beside the 1.x part and both exited 0.
+minutes, with run H2 on the machine beside it, and at 81c3032 on an idle
+machine in 17.9 minutes. The derivative's part ran beside the 1.x part and
+both exited 0.
 
 Not checked
 -----------

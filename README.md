@@ -143,10 +143,9 @@ signoff/baghlan_bf124.toml --only lock,design,bench` (`make d124-bench`),
 its flow through detailed placement with the same timing, floorplan and
 chain checks (`make d124-ci-flow`) and `signoff run --early` on its placed
 database (`make d124-early`).
-From a clean clone of commit 3ce8752 with an empty HOME, both parts passed in
-21.7 minutes at four threads each, with the derivative's sign-off (run H2)
-running beside them. Without the derivative's part it took 14.3 minutes on an
-idle machine at commit ec15c90.
+From a clean clone of commit 81c3032 with an empty HOME, both parts passed in
+17.9 minutes at four threads each on an idle machine (21.7 minutes at 3ce8752
+with the derivative's sign-off, run H2, running beside them).
 
 Each release builds on the one before:
 
