@@ -104,3 +104,10 @@ max = 900.0
 [[goal]]
 figure = "bench_beams_per_image"
 min = 124.0
+
+# Outline of the 124-beam derivative, derived from its trial placement: core 2349.12 x 1564.92 um
+# at 52% utilization and 1.5:1, die 2400.00 x 1617.84 um with the ring margin rounded to whole
+# sites and rows.
+[[goal]]
+figure = "die_area_um2"
+max = 3883000.0

@@ -22,9 +22,3 @@ gds = "build/baghlan_bf124/6_final.gds"
 figure = "power_mw"
 max = 71.5
 
-# Outline from the trial placement: core 2349.12 x 1564.92 um at 52% and 1.5:1, die 2400.00 x
-# 1617.84 um with the ring margin (run record "Derivative first synthesis and trial placement,
-# 2026-12-26"). It guards the outline until the limits carry it.
-[[goal]]
-figure = "die_area_um2"
-max = 3883000.0
