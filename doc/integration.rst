@@ -877,6 +877,42 @@ The worst points lie in band A, near (1568.9, 982.3) um on VDD and
 (1568.9, 979.4) um on VSS. Each copy draws about 60 mA at that power, so the
 two copies take 145 mW. Dynamic drop was not analysed.
 
+Power with each SRAM access counted once
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power figures above and in the run records are sign-off's. Its power tool
+takes each SRAM port's enable and read or write enable as independent,
+although the wrapper drives both from one signal, so it counts only an eighth
+to a quarter of the macros' access energy. For the chip's supply budget we
+estimate the block's power with each access counted once at the energy of the
+kit's SRAM view and everything else as sign-off reads it, at the typical
+corner on the workload with clk_core at 144 MHz (run record "SRAM access
+power, 2026-12-26"). These are estimates, not sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - sign-off's figure
+     - SRAM access, sign-off / counted once
+     - estimate, one copy
+     - estimate, two copies
+   * - 1.2 (run G)
+     - 66.3 mW
+     - 3.4 / 15.6 mW
+     - 78.5 mW
+     - 157.0 mW
+   * - 2.0 (derivative, run H2)
+     - 67.6 mW
+     - 3.4 / 15.6 mW
+     - 79.8 mW
+     - 159.5 mW
+
+The figure for 2.0 is from the derivative's run H2 until its release run
+replaces it. At the estimate a copy of release 1.2 draws about 65 mA. The
+drop analysis above was not repeated at that power, and the sign-off goals
+stay in the tool's terms.
+
 Where the chip's TopMetal2 straps or other TopMetal2 shapes are wider than
 5 um, they must keep 5 um to their neighbors where they run side by side for
 more than 50 um (the kit's TM2.bR). The block adds no TopMetal2 of its own to

@@ -48,10 +48,11 @@ Known weaknesses of the derivative, found while building it:
 * By the specification's own sum a lag of 59 cycles at 96 beams would step
   the latency by 4 core cycles as a lag of 45 does at 124. It has not been
   simulated on releases 1.x.
-* signoff's power model multiplies the SRAM views' enable and read enable
-  duties as if independent, though they are one net, so about 2.5 mW of
-  access power is counted where counting each access once gives about 12 mW
-  (run record "Power goal of the 124-beam derivative, 2026-12-26"). Every
+* signoff's power model multiplies the SRAM views' enable and read or write
+  enable duties as if independent, though the wrappers drive them from one
+  signal, so about 3.4 mW of access power is counted in the ten macros where
+  counting each access once gives about 15.6 mW (run record "SRAM access
+  power, 2026-12-26"). Every
   release's power figure and goal is in the tool's model. The sign-off power
   check passes, so no row stands for it.
 * The workload's power window includes the table loads at its start, so the
