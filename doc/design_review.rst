@@ -321,7 +321,10 @@ both netlists).
      - bench run test=backpressure at 124 beams: a second lapse of 45 cycles
        (worst 1018, within 900 again after 15 images, 842 afterwards,
        ant_ready high) and a third of 14 (worst 898, back to 842); scratch
-       copies with 46, 44 or 15 in place of these lapses fail
+       copies with 46, 44 or 15 in place of these lapses fail. Its second
+       pass in the other phase: 44 (worst 1016, ant_ready high, back to 840),
+       15 (worst 900) and 45 (ant_ready low at two clk_half edges at image
+       n+4); scratch copies with 45, 16 or 44 in their place fail
    * - R124-2
      - The outline was fixed, but nothing guarded it: a larger cell area in
        the floorplan script gave a 5% larger die that still passed the

@@ -1159,6 +1159,19 @@ waits two lookup cycles and ant_ready falls. From 46 on it falls in either
 phase at the start of image n+4, between images, as in releases 1.x once the
 output buffer and the image store are full.
 
+The backpressure run of the derivative's bench checks both phases. It sends
+its 62 full-rate images first in the workload's phase, then resets the core
+and sends them again with each image's last sample on a clk_quarter edge, so
+both passes are compared with the same model words. In the second pass the
+latency without backpressure is 840 core cycles. A lag of 44 gives a worst
+latency of 1016 (840 + 4 x 44) with ant_ready high and 840 again once the lag
+is made up, and a lag of 15 gives 900. A lag of 45 gives a worst latency of
+1020 and lowers ant_ready at two clk_half edges after the fourth sample of
+image n+4, so that image and every later one take their last sample 4 core
+cycles later. Their latency is therefore 4 below 840 + 4 (45 - 2k), and it is
+back at 840 once the lag is made up (``signoff run signoff/baghlan_bf124.toml --only lock,design,bench``,
+run test=backpressure,seed=3).
+
 Size at the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
