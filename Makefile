@@ -115,11 +115,13 @@ $(B)/4_1_cts_tree.odb: $(B)/4_1_cts_tree.key
 	$(if $(CTS_LEAF_SCRIPT),$(call run,4_1_cts_leaves,$(OPENROAD) $(CTS_LEAF_SCRIPT)))
 	$(call run,4_1_cts_shift,$(OPENROAD) $(LIB_DIR)/cts_shift.tcl)
 
-$(B)/4_1_cts.key: $(B)/4_1_cts_tree.odb $(LIB_DIR)/cts.tcl $(FLOW_DIR)/clock.tcl $(SDC) $(SETUP) FORCE
+# A block that sets CTS_REPAIR_SCRIPT repairs with its own script.
+CTS_REPAIR_SCRIPT ?= $(LIB_DIR)/cts.tcl
+$(B)/4_1_cts.key: $(B)/4_1_cts_tree.odb $(CTS_REPAIR_SCRIPT) $(FLOW_DIR)/clock.tcl $(SDC) $(SETUP) FORCE
 	$(stage_key)
 
 $(B)/4_1_cts.odb: $(B)/4_1_cts.key
-	$(call run,4_1_cts,$(OPENROAD) $(LIB_DIR)/cts.tcl)
+	$(call run,4_1_cts,$(OPENROAD) $(CTS_REPAIR_SCRIPT))
 
 # Global routing
 $(B)/5_1_route_global.key: $(B)/4_1_cts.odb $(LIB_DIR)/route_global.tcl $(LIB_DIR)/hold_repair.tcl \

@@ -117,6 +117,18 @@ dict for {reason count} $refused {
     puts "leaf sizes: $count leaves refused [lindex $reason 0] for [lindex $reason 1]"
 }
 
+# test_clk port buffer
+# Port buffering at placement gave test_clk a buf_1, which drives the root muxes' test inputs at a
+# slow slew. In shift mode every tree starts behind it, and the first full pass read 2.926 ns of
+# insertion at sign-off against 2.813 ns in the functional mode. It takes the root buffer's size
+# before the shift balance, which counts from the core tree and so is not changed by it.
+foreach iterm [[[$block findBTerm test_clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    puts "test_clk port buffer [$inst getName]: [[$inst getMaster] getName] to $cts_root_buffer"
+    replace_cell [$inst getName] $cts_root_buffer
+}
+
 foreach clock {clk_core clk_half clk_quarter clk_reg} {
     puts [format "mean arrival %s %.3f ns" $clock [mean_clock_arrival $clock]]
 }

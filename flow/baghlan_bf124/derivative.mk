@@ -12,7 +12,8 @@ D124_RTL_PATCHES := eco/resync_rtl.patch eco/beams124_rtl.patch
 D124_BENCH_PATCHES := eco/resync_bench.patch eco/beams124_bench.patch
 D124_CHECKS := $(BUILD)/checks_124
 D124_MAKE = $(MAKE) --no-print-directory DESIGN=$(D124) FLOW_DIR=$(D124_FLOW) RTL_FILES="$(D124_RTL_FILES)" \
-	CTS_LEAF_SCRIPT=$(D124_FLOW)/cts_leaves.tcl FINAL_FROM=5_5_timing
+	CTS_LEAF_SCRIPT=$(D124_FLOW)/cts_leaves.tcl CTS_REPAIR_SCRIPT=$(D124_FLOW)/cts.tcl \
+	FINAL_FROM=5_5_timing
 
 .PHONY: d124-sources d124-power-sources d124-picture d124-bench d124-synth d124-place d124-final d124-function d124-early d124-ci-flow d124-checks signoff-124
 
@@ -50,39 +51,52 @@ d124-final: $(V)/rtl.done
 	$(D124_MAKE) final
 
 # Hold on sign-off's parasitics
-# signoff extracts the routed database at its three corners, and a session for each mode and corner
-# mends every hold endpoint below the floor with a delay cell. Fill and routing follow only if a
-# session took the fill out.
+# A round extracts its input as sign-off does, reads every mode and corner in a session of its own,
+# side by side, and then gives each endpoint below the floor one delay cell for its worst miss
+# over all sessions, with fill and routing after it. The second round reads the first one's new
+# extraction, so a pin gets a second cell only if it still misses with the first one routed.
 D124_SESSIONS := func.slow func.typical func.fast shift.slow shift.typical shift.fast
 D124_SPEF_NAMES := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 D124_PARASITICS := $(BUILD)/signoff/$(D124)_parasitics
+
+# $(call d124_timing_round,ROUND,INPUT) takes $(V)/INPUT.odb to $(V)/5_5_timing_ROUND.odb
+define d124_timing_round
+	@echo "$(D124): 5_5_timing round $(1), parasitics of $(2)"
+	signoff run signoff/$(D124).toml --only parasitics -D odb_stage=$(2) --out $(D124_PARASITICS)_$(1) \
+		> $(V)/5_5_timing_$(1)_parasitics.log 2>&1 || { tail -5 $(V)/5_5_timing_$(1)_parasitics.log; exit 1; }
+	@rm -f $(V)/5_5_timing_$(1).*.misses
+	@for session in $(D124_SESSIONS); do \
+		mode=$${session%.*}; corner=$${session#*.}; \
+		spef=$$(for pair in $(D124_SPEF_NAMES); do test $${pair%%:*} = $$corner && echo $${pair#*:}; done); \
+		env MODE=$$mode CORNER=$$corner THREADS=2 ECO_IN=$(V)/$(2).odb ECO_MISSES_OUT=$(V)/5_5_timing_$(1).$$session.misses \
+			ECO_SPEF=$(D124_PARASITICS)_$(1)/parasitics/$$spef.spef $(OPENROAD) $(D124_FLOW)/eco_timing.tcl \
+			> $(V)/5_5_timing_$(1).$$session.log 2>&1 & \
+	done; wait
+	@for session in $(D124_SESSIONS); do test -f $(V)/5_5_timing_$(1).$$session.misses || \
+		{ tail -20 $(V)/5_5_timing_$(1).$$session.log; echo "$(D124): 5_5_timing round $(1) $$session failed"; exit 1; }; done
+	@echo "$(D124): 5_5_timing round $(1), delay cells"
+	env ECO_ROUND=$(1) ECO_IN=$(V)/$(2).odb ECO_OUT=$(V)/5_5_timing_$(1).mended.odb \
+		ECO_MISSES_IN="$(foreach session,$(D124_SESSIONS),$(V)/5_5_timing_$(1).$(session).misses)" \
+		$(OPENROAD) $(D124_FLOW)/eco_timing.tcl > $(V)/5_5_timing_$(1).mend.log 2>&1 || { tail -20 $(V)/5_5_timing_$(1).mend.log; exit 1; }
+	@grep -h 'delay cells added' $(V)/5_5_timing_$(1).mend.log
+	@if grep -q 'fill removed, route again' $(V)/5_5_timing_$(1).mend.log; then \
+		echo "$(D124): 5_5_timing round $(1), route"; \
+		env ROUTE_IN=$(V)/5_5_timing_$(1).mended.odb ROUTE_OUT=$(V)/5_5_timing_$(1).odb ROUTE_REPORT=$(V)/5_5_timing_$(1) \
+			$(OPENROAD) $(LIB_DIR)/eco_route.tcl > $(V)/5_5_timing_$(1)_route.log 2>&1 || { tail -20 $(V)/5_5_timing_$(1)_route.log; exit 1; }; \
+	else \
+		cp $(V)/$(2).odb $(V)/5_5_timing_$(1).odb; \
+	fi
+	rm -f $(V)/5_5_timing_$(1).mended.odb
+endef
 
 $(V)/5_5_timing.key: $(V)/5_4_eco.odb $(D124_FLOW)/eco_timing.tcl $(D124_FLOW)/eco.tcl $(LIB_DIR)/eco_route.tcl \
 		$(SDC) constraints/shift.sdc $(SETUP) signoff/$(D124).toml FORCE
 	$(stage_key)
 
 $(V)/5_5_timing.odb: $(V)/5_5_timing.key
-	@echo "$(D124): 5_5_timing parasitics"
-	signoff run signoff/$(D124).toml --only parasitics -D odb_stage=5_4_eco --out $(D124_PARASITICS) \
-		> $(V)/5_5_timing_parasitics.log 2>&1 || { tail -5 $(V)/5_5_timing_parasitics.log; exit 1; }
-	cp $(V)/5_4_eco.odb $(V)/5_5_timing.in.odb
-	@for session in $(D124_SESSIONS); do \
-		mode=$${session%.*}; corner=$${session#*.}; \
-		spef=$$(for pair in $(D124_SPEF_NAMES); do test $${pair%%:*} = $$corner && echo $${pair#*:}; done); \
-		echo "$(D124): 5_5_timing $$mode $$corner"; \
-		env MODE=$$mode CORNER=$$corner ECO_IN=$(V)/5_5_timing.in.odb ECO_OUT=$(V)/5_5_timing.out.odb \
-			ECO_SPEF=$(D124_PARASITICS)/parasitics/$$spef.spef $(OPENROAD) $(D124_FLOW)/eco_timing.tcl \
-			> $(V)/5_5_timing.$$session.log 2>&1 || { tail -20 $(V)/5_5_timing.$$session.log; exit 1; }; \
-		mv $(V)/5_5_timing.out.odb $(V)/5_5_timing.in.odb; \
-	done
-	@if grep -q 'fill removed, route again' $(V)/5_5_timing.*.log; then \
-		echo "$(D124): 5_5_timing route"; \
-		env ROUTE_IN=$(V)/5_5_timing.in.odb ROUTE_OUT=$@ ROUTE_REPORT=$(V)/5_5_timing \
-			$(OPENROAD) $(LIB_DIR)/eco_route.tcl > $(V)/5_5_timing_route.log 2>&1 || { tail -20 $(V)/5_5_timing_route.log; exit 1; }; \
-	else \
-		cp $(V)/5_4_eco.odb $@; \
-	fi
-	rm -f $(V)/5_5_timing.in.odb
+	$(call d124_timing_round,1,5_4_eco)
+	$(call d124_timing_round,2,5_5_timing_1)
+	cp $(V)/5_5_timing_2.odb $@
 
 # Static drop feed points from the derivative's floorplan, committed as signoff/baghlan_bf124.sources.toml
 d124-power-sources: $(V)/rtl.done
