@@ -933,11 +933,14 @@ TopMetal2 only, its supply straps included. TopMetal2 signals over the block
 must leave room for the supply straps that the drop figure assumes (see
 Power).
 
-The margin between the core and the die edge, 25.44 um on the east and west
-and 26.46 um on the north and south, holds the supply ring on Metal5 and
-TopMetal1. The ring is two 5 um rails with 2 um between them, 4.5 um outside
-the core, so it covers 8.94 to 25.44 um from the west and east edges and
-9.96 to 26.46 um from the south and north edges. The signal pins lie at the
+The margin between the core and the die edge is 25.44 um on the east and
+west and 26.46 um on the north and south. The west and east margins hold the
+supply ring's TopMetal1 sides, two 5 um rails with 2 um between them, 4.5 um
+outside the core, so they cover 8.94 to 25.44 um from the west and east
+edges. The floorplan asks for a ring on Metal5 and TopMetal1, but the grid
+generator left out the Metal5 sides, and the final DEF of release 1.2 holds
+only the four TopMetal1 ring shapes. The north and south margins therefore
+hold no ring. The signal pins lie at the
 die edge, 0.72 um deep, on Metal2 on the north and south edges and on Metal3
 on the east and west edges, and the chip reaches them from outside the
 outline. The floorplan defines no halo outside the outline and the block
