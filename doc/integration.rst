@@ -937,10 +937,10 @@ The margin between the core and the die edge is 25.44 um on the east and
 west and 26.46 um on the north and south. The west and east margins hold the
 supply ring's TopMetal1 sides, two 5 um rails with 2 um between them, 4.5 um
 outside the core, so they cover 8.94 to 25.44 um from the west and east
-edges. The floorplan asks for a ring on Metal5 and TopMetal1, but the grid
-generator left out the Metal5 sides, and the final DEF of release 1.2 holds
-only the four TopMetal1 ring shapes. The north and south margins therefore
-hold no ring. The signal pins lie at the
+edges. The floorplan asks for a ring on Metal5 and TopMetal1, but the final
+DEF of release 1.2 holds only the four TopMetal1 ring shapes and no Metal5
+side, so the north and south margins hold no ring. Why the Metal5 sides are
+missing was not looked into. The signal pins lie at the
 die edge, 0.72 um deep, on Metal2 on the north and south edges and on Metal3
 on the east and west edges, and the chip reaches them from outside the
 outline. The floorplan defines no halo outside the outline and the block
