@@ -2,7 +2,9 @@
 
 # The views follow the latest release, 1.2, whose database the power ECO writes.
 # VIEWS_BUILD=build/baghlan_bf_resync gives release 1.1's and VIEWS_BUILD=build/baghlan_bf release 1.0's.
+# The derivative's make d124-views sets VIEWS_BUILD and FLOW_DIR to its own.
 VIEWS_BUILD ?= $(W)
+VIEWS_FINAL ?= make final
 VIEWS_DIR = $(VIEWS_BUILD)/views
 VIEWS_ODB ?= $(VIEWS_BUILD)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_BUILD)/6_final.gds
@@ -11,8 +13,11 @@ VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
 VIEWS_SUPPLIES := VDD VSS
 VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-VIEWS_SETUP := flow/baghlan_bf/setup.tcl flow/lib/open.tcl
+VIEWS_SETUP := $(FLOW_DIR)/setup.tcl flow/lib/open.tcl
 VIEWS_CONSTRAINTS := constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
+# With constraints/views_divided.sdc the Liberty models carry arcs for the antenna and beam ports,
+# each compared with flat timing at its corner. Release 1.2's views are built without it.
+VIEWS_DIVIDED_SDC ?=
 
 VIEWS_LEF = $(VIEWS_DIR)/baghlan_bf.lef
 VIEWS_NETLIST = $(VIEWS_DIR)/baghlan_bf.v
@@ -23,7 +28,8 @@ VIEWS_FILES = $(VIEWS_DIR)/baghlan_bf.gds $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_
 VIEWS_READBACK = $(VIEWS_DIR)/readback
 VIEWS_READBACKS = $(VIEWS_READBACK)/gds.txt $(VIEWS_READBACK)/lef.txt $(VIEWS_READBACK)/spef.txt \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_READBACK)/liberty_$(corner).txt) \
-	$(foreach mode,$(VIEWS_MODES),$(VIEWS_READBACK)/sdc_$(mode).txt)
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_READBACK)/sdc_$(mode).txt) \
+	$(if $(VIEWS_DIVIDED_SDC),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_READBACK)/arcs_$(corner).txt))
 
 views_openroad = env VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF=$(VIEWS_SPEF) \
 	openroad -no_splash -exit -threads $(VIEWS_THREADS)
@@ -58,12 +64,12 @@ views: $(VIEWS_FILES) $(VIEWS_READBACKS)
 
 # Source keys
 # The views take whatever final database and GDS the build holds and never start the flow, so
-# run make final first. Each key follows its file's contents, so the views are rebuilt when a new
-# database lands and not when an old one is touched.
+# run make final (make d124-final for the derivative) first. Each key follows its file's contents,
+# so the views are rebuilt when a new database lands and not when an old one is touched.
 $(VIEWS_DIR)/odb.key $(VIEWS_DIR)/gds.key: $(VIEWS_DIR)/%.key: FORCE
 	@mkdir -p $(@D)
 	@file=$(if $(filter odb,$*),$(VIEWS_ODB),$(VIEWS_GDS)); test -f $$file || \
-		{ echo "views: FAIL, $$file is missing; make final builds it"; exit 1; }; \
+		{ echo "views: FAIL, $$file is missing; $(VIEWS_FINAL) builds it"; exit 1; }; \
 		sha256sum $$file | cut -d ' ' -f 1 > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
@@ -76,8 +82,9 @@ $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) &: $(VIEWS_DIR)/odb.key flow/lib/vie
 	$(call views_run,abstract,$(views_openroad) flow/lib/views.tcl)
 
 # Timing models, one corner a session
-$(VIEWS_DIR)/baghlan_bf_%.lib: $(VIEWS_DIR)/odb.key $(VIEWS_SPEF) flow/lib/views_timing.tcl $(VIEWS_CONSTRAINTS) $(VIEWS_SETUP)
-	$(call views_run,timing_$*,env CORNER=$* $(views_openroad) flow/lib/views_timing.tcl)
+$(VIEWS_DIR)/baghlan_bf_%.lib: $(VIEWS_DIR)/odb.key $(VIEWS_SPEF) flow/lib/views_timing.tcl $(VIEWS_CONSTRAINTS) \
+		$(VIEWS_DIVIDED_SDC) $(VIEWS_SETUP)
+	$(call views_run,timing_$*,env CORNER=$* $(if $(VIEWS_DIVIDED_SDC),DIVIDED_SDC=$(VIEWS_DIVIDED_SDC) )$(views_openroad) flow/lib/views_timing.tcl)
 
 # Mode constraints
 $(VIEWS_DIR)/baghlan_bf.%.sdc: $(VIEWS_DIR)/odb.key $(VIEWS_SPEF) flow/lib/views_sdc.tcl $(VIEWS_CONSTRAINTS) $(VIEWS_SETUP)
@@ -98,13 +105,19 @@ $(VIEWS_READBACK)/liberty_%.txt: $(VIEWS_DIR)/baghlan_bf_%.lib $(VIEWS_NETLIST) 
 $(VIEWS_READBACK)/sdc_%.txt: $(VIEWS_DIR)/baghlan_bf.%.sdc $(VIEWS_NETLIST) scripts/views/read_sdc.tcl scripts/views/session.tcl
 	$(call views_readback,read_sdc,env SDC=$< $(views_sta) scripts/views/read_sdc.tcl)
 
+# The divided-clock arcs against flat timing with the functional constraints, port by port in the log
+$(VIEWS_READBACK)/arcs_%.txt: $(VIEWS_DIR)/baghlan_bf_%.lib $(VIEWS_NETLIST) $(VIEWS_SPEF) scripts/views/compare_arcs.tcl \
+		scripts/views/session.tcl constraints/func.sdc constraints/func_scan.sdc
+	$(call views_readback,compare_arcs,env LIBERTY=$< CORNER=$* SPEF=$(VIEWS_SPEF) $(views_sta) scripts/views/compare_arcs.tcl)
+
 $(VIEWS_READBACK)/spef.txt: $(VIEWS_SPEF) $(VIEWS_NETLIST) scripts/views/read_spef.tcl scripts/views/session.tcl
 	$(call views_readback,read_spef,env SPEF=$< $(views_sta) scripts/views/read_spef.tcl)
 
 # Self-test
 # Each read-back, which has just passed on the views, runs again on a copy with one fault planted
 # and must fail on it: a shape outside the outline in the GDS, a pin moved in the LEF, a pin dropped
-# from each Liberty model, a port renamed in each SDC and a net dropped from the SPEF.
+# from each Liberty model, a port renamed in each SDC and a net dropped from the SPEF. With the
+# divided-clock arcs, ant_valid's setup arc in the slow model is eased by 0.1 ns as well.
 VIEWS_SELFTEST = $(VIEWS_DIR)/selftest
 VIEWS_EXPECT = checks/layout/expect.sh
 VIEWS_DAMAGE = python3 scripts/views/damage.py
@@ -137,4 +150,8 @@ views-selftest: views scripts/views/damage.py $(VIEWS_EXPECT)
 	@$(VIEWS_EXPECT) fail $(VIEWS_SELFTEST)/spef.log '^FAIL  every driver with a load has parasitics \(1 without\) div_sync$$' \
 		'^read_spef: FAIL' -- env SPEF=$(VIEWS_SELFTEST)/no_div_sync.spef $(views_sta) scripts/views/read_spef.tcl
 	@rm -f $(VIEWS_SELFTEST)/no_div_sync.spef
+	$(if $(VIEWS_DIVIDED_SDC),@$(VIEWS_DAMAGE) setup $(VIEWS_DIR)/baghlan_bf_slow.lib $(VIEWS_SELFTEST)/eased_setup_slow.lib ant_valid && \
+		$(VIEWS_EXPECT) fail $(VIEWS_SELFTEST)/arcs_slow.log '^FAIL  setup and hold within .* \{ant_valid setup -0\.1' \
+			'^compare_arcs: FAIL' -- env LIBERTY=$(VIEWS_SELFTEST)/eased_setup_slow.lib CORNER=slow SPEF=$(VIEWS_SPEF) \
+			$(views_sta) scripts/views/compare_arcs.tcl)
 	@echo "views-selftest: every read-back failed where it must"

@@ -138,3 +138,16 @@ signoff-124: d124-sources
 	cat $(BUILD)/signoff/$(D124)-checks.log
 	@for run in $(D124) $(D124)-checks; do echo "$$run: exit $$(cat $(BUILD)/signoff/$$run.status)"; done
 	@exit $$(cat $(BUILD)/signoff/$(D124).status $(BUILD)/signoff/$(D124)-checks.status | sort -n | tail -1)
+
+# Hand-off views of the final database, read back and self-tested as release 1.2's are. They never
+# start the flow, so d124-final or signoff-124 must have built 6_final first. The Liberty models
+# carry the antenna and beam ports' arcs from clk_core, each compared with flat timing.
+D124_VIEWS = $(D124_MAKE) VIEWS_BUILD=$(V) VIEWS_FINAL="make d124-final" VIEWS_DIVIDED_SDC=constraints/views_divided.sdc
+
+.PHONY: d124-views d124-views-selftest
+
+d124-views:
+	$(D124_VIEWS) views
+
+d124-views-selftest:
+	$(D124_VIEWS) views-selftest

@@ -28,6 +28,16 @@ def liberty(text, pin):
     return None
 
 
+# The pin's setup arc asks 0.1 ns less than it should, at both data edges.
+def setup(text, pin):
+    start = text.find(f'pin("{pin}")')
+    group = start >= 0 and re.compile(r"timing_type : setup_rising;.*?\n      \}", re.S).search(text, start)
+    if not group or text.find('pin("', start + 1, group.start()) >= 0:
+        return None
+    eased = re.sub(r'values\("([-\d.]+)"\)', lambda value: f'values("{float(value.group(1)) - 0.1:.5f}")', group.group(0))
+    return text[:group.start()] + eased + text[group.end():]
+
+
 # The port is renamed wherever a query names it.
 def sdc(text, port):
     damaged, count = re.subn(rf"\[get_ports \{{{re.escape(port)}\}}\]", f"[get_ports {{{port}_renamed}}]", text)
@@ -61,7 +71,7 @@ def main(kind, source, target, name):
         return gds(source, target, name)
     with open(source) as file:
         text = file.read()
-    damaged = {"lef": lef, "liberty": liberty, "sdc": sdc, "spef": spef}[kind](text, name)
+    damaged = {"lef": lef, "liberty": liberty, "setup": setup, "sdc": sdc, "spef": spef}[kind](text, name)
     if damaged is None or damaged == text:
         print(f"damage: {name} not found in {source}")
         return 1

@@ -1,5 +1,10 @@
 # Common start of the view read-backs in sta
-source [file join [file dirname [info script]] .. .. flow baghlan_bf setup.tcl]
+# The block's setup from FLOW_DIR, which make exports, and release 1.x's when run by hand
+set flow_dir [file join [file dirname [info script]] .. .. flow baghlan_bf]
+if {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne ""} {
+    set flow_dir $::env(FLOW_DIR)
+}
+source [file join $flow_dir setup.tcl]
 
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
