@@ -1006,11 +1006,14 @@ sit as follows, in um:
 Views
 -----
 
-``make views`` writes the hand-off views into build/baghlan_bf/views/ from
-the final database and GDS that ``make final`` built, and reads each one back.
-It never starts the flow. ``make views-selftest`` then damages a copy of each
-view and expects every read-back to fail on it. Nothing is committed, so the
-views must be built again from the database that is finally signed off.
+``make views`` writes release 1.2's hand-off views into
+build/baghlan_bf_power/views/ from the final database and GDS of the power
+ECO, and reads each one back. ``make d124-views`` does the same for the
+derivative, from its own final database into build/baghlan_bf124/views/.
+Neither starts the flow. ``make views-selftest`` and ``make
+d124-views-selftest`` then damage a copy of each view and expect every
+read-back to fail on it. Nothing is committed, so the views must be built
+again from the database that is finally signed off.
 
 .. list-table::
    :header-rows: 1
@@ -1039,7 +1042,8 @@ views must be built again from the database that is finally signed off.
    * - Liberty, slow/typical/fast
      - baghlan_bf_{slow,typical,fast}.lib
      - flow/lib/views_timing.tcl, a session a corner
-     - OpenSTA, against the netlist's ports, arcs counted
+     - OpenSTA, against the netlist's ports, arcs counted; on the
+       derivative also each antenna and beam arc against flat timing
    * - SDC, func/shift
      - baghlan_bf.{func,shift}.sdc
      - flow/lib/views_sdc.tcl
@@ -1069,18 +1073,123 @@ next.
   the scan period for the divider flops, test_mode, rst_n and reg_rst_n held
   high, and every port at 16 ns on test_clk.
 
-The views have these known limits:
+Liberty models
+~~~~~~~~~~~~~~
+
+Each Liberty model describes the block in functional mode at one corner.
+It holds setup and hold arcs for the inputs, clock-to-output arcs for the
+outputs, the clock tree insertion of clk_core and clk_reg (min and max
+clock tree path) and the capacitance of every pin. scan_en, test_clk and
+test_mode have no arcs.
+
+The model writer relates an arc only to a clock that is defined on a port,
+while clk_half and clk_quarter start at their root multiplexers inside the
+block. Release 1.2's models are therefore written with the functional
+constraints alone and carry no arcs for the ant_* and beam_* ports, so on
+release 1.2 the antenna and beam interfaces must be timed flat, from the
+netlist, the SPEF and the SDC.
+
+The derivative's models carry those arcs. Its views session reads
+constraints/views_divided.sdc after the functional constraints. That file
+is for model writing only. It defines clk_half and clk_quarter again with
+the clk_core pin added to their sources, stops the two copies at that pin
+and sets both clocks propagated again. Every ant_* and beam_* arc is then
+related to clk_core. A pin with three clocks gets no clock tree path from
+the writer, so clk_core's pin group comes from a first model written with
+the functional clocks alone, and the session stops if any other pin of the
+two models differs.
+
+Every such arc counts from the rising clk_core edge on which the divided
+clock rises, which is every second core edge for the antenna port and every
+fourth for the beam port. Liberty cannot say which edges these are, so the
+chip's constraints must give the two interfaces their divided period. For
+example, a generated clock on the instance's clk_core pin (``-divide_by 2``
+or ``-divide_by 4``, ``-add``), in the phase of the neighbors' divided
+clocks, can time the antenna and beam ports while clk_core's arcs are
+false-pathed for them. Timed against clk_core alone, each of these arcs
+would be checked at every core edge.
+
+For each corner the views compare every antenna and beam arc with flat
+timing of the same port on the scan netlist with the SPEF and the functional
+constraints (read-back compare_arcs). The flat figure of an input is the
+worst, over the registers it reaches, of its data delay from the pin less
+the capture clock's latency from the clk_core pin, plus the register's setup
+or hold time. That of an output is its arrival from the clk_core edge at
+the constraints' 20 fF load. Under the writer's own conditions (no driving
+cells, no derates) every setup and hold arc must agree with flat timing
+within 0.005 ns, and every clock-to-output arc must not be earlier. The
+table gives the worst port of each interface and kind as model / flat with
+the functional constraints in full, from ``make d124-views`` on run H2's
+final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc, worst port
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - antenna setup, ant_first
+     - 1.048 / 1.308
+     - 0.585 / 0.750
+     - 0.290 / 0.404
+   * - antenna hold, ant_data[5]
+     - 1.355 / 1.545
+     - 0.929 / 1.052
+     - 0.692 / 0.777
+   * - ant_ready clock-to-output, latest
+     - 3.319 / 3.449
+     - 2.156 / 2.239
+     - 1.509 / 1.566
+   * - ant_ready clock-to-output, earliest
+     - 3.319 / 3.068
+     - 2.156 / 1.989
+     - 1.509 / 1.396
+   * - beam_ready setup
+     - 1.535 / 1.827
+     - 0.876 / 1.062
+     - 0.499 / 0.629
+   * - beam_ready hold
+     - 1.184 / 1.409
+     - 0.819 / 0.965
+     - 0.648 / 0.748
+   * - beam output clock-to-output, latest (beam_data[21])
+     - 3.671 / 3.815
+     - 2.379 / 2.470
+     - 1.654 / 1.717
+   * - beam output clock-to-output, earliest (beam_data[15])
+     - 3.267 / 3.046
+     - 2.132 / 1.985
+     - 1.500 / 1.399
+
+In that run the comparison passed at every corner. The setup and hold arcs
+of the 19 inputs agreed with flat timing under the writer's conditions to
+the picosecond. The writer builds each clock-to-output table from the
+output driver's own delay table rather than from the routed net, and the
+36 outputs' arcs came out at most 0.089, 0.057 and 0.037 ns later than
+flat timing at the slow, typical and fast corners. The differences in the
+table come from what the models leave to the chip:
+
+* The constraints' derates (5% early and late) and the sg13g2_buf_4 and
+  sg13g2_buf_8 drivers are not in the models. With them, flat timing needs
+  up to 0.292 ns more setup or hold than the model (beam_ready at the slow
+  corner), and the outputs arrive up to 0.144 ns later. The chip's own
+  derates and drivers stand in for them.
+* The writer gives each output one clock-to-output value, the latest. A
+  hold check at the chip on ant_ready or a beam output therefore takes an
+  arrival up to 0.302 ns later than the block's earliest flat one (slow
+  corner, 0.205 typical, 0.133 fast), which is optimistic. The hold checks
+  of these outputs and of the register port's outputs must be timed flat or
+  be given that much margin.
+* The models leave out the block's clock uncertainty, as the port budgets
+  do.
+
+The views have these further known limits:
 
 * The kit's extraction rules hold a single process corner, so the SPEF is
   nominal and the three Liberty models use nominal RC. The block's sign-off
   scales the wire capacitance per corner instead (547 pF at slow, 489 pF
   typical, 430 pF fast in the closing run), so the sign-off's slow corner
   sees 12% more wire capacitance than timing on the nominal SPEF does.
-* The Liberty models are of the functional mode only and carry no arcs for
-  the ant_* and beam_* ports, nor for scan_en, test_clk and test_mode. The
-  divided clocks start inside the block at the root multiplexers, and the
-  model writer relates arcs only to clocks on ports. The antenna and beam
-  interfaces must therefore be timed flat, from the netlist, the SPEF and the
-  SDC. The register port, the resets, div_sync and the functional scan ports
-  have arcs.
+* The Liberty models are of the functional mode only.
 * VDD and VSS appear in the Liberty models as plain pins, not as supply pins.
