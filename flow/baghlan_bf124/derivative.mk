@@ -52,51 +52,57 @@ d124-final: $(V)/rtl.done
 
 # Hold on sign-off's parasitics
 # A round extracts its input as sign-off does, reads every mode and corner in a session of its own,
-# side by side, and then gives each endpoint below the floor one delay cell for its worst miss
-# over all sessions, with fill and routing after it. The second round reads the first one's new
-# extraction, so a pin gets a second cell only if it still misses with the first one routed.
+# side by side, and then gives each endpoint below the floor one delay cell for its worst miss over
+# all sessions, with fill and routing after it. Routing can move untouched nets too: in a trial on
+# run H2's database it shortened the wire ahead of u_transpose0 A_DIN[14], which lost 0.065 ns of
+# hold. So rounds go on, each on a new extraction, until one finds nothing below the floor, and a
+# pin gets a second cell only if it still misses with the first one routed. A fourth round that
+# still mends is left to sign-off.
 D124_SESSIONS := func.slow func.typical func.fast shift.slow shift.typical shift.fast
 D124_SPEF_NAMES := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 D124_PARASITICS := $(BUILD)/signoff/$(D124)_parasitics
-
-# $(call d124_timing_round,ROUND,INPUT) takes $(V)/INPUT.odb to $(V)/5_5_timing_ROUND.odb
-define d124_timing_round
-	@echo "$(D124): 5_5_timing round $(1), parasitics of $(2)"
-	signoff run signoff/$(D124).toml --only parasitics -D odb_stage=$(2) --out $(D124_PARASITICS)_$(1) \
-		> $(V)/5_5_timing_$(1)_parasitics.log 2>&1 || { tail -5 $(V)/5_5_timing_$(1)_parasitics.log; exit 1; }
-	@rm -f $(V)/5_5_timing_$(1).*.misses
-	@for session in $(D124_SESSIONS); do \
-		mode=$${session%.*}; corner=$${session#*.}; \
-		spef=$$(for pair in $(D124_SPEF_NAMES); do test $${pair%%:*} = $$corner && echo $${pair#*:}; done); \
-		env MODE=$$mode CORNER=$$corner THREADS=2 ECO_IN=$(V)/$(2).odb ECO_MISSES_OUT=$(V)/5_5_timing_$(1).$$session.misses \
-			ECO_SPEF=$(D124_PARASITICS)_$(1)/parasitics/$$spef.spef $(OPENROAD) $(D124_FLOW)/eco_timing.tcl \
-			> $(V)/5_5_timing_$(1).$$session.log 2>&1 & \
-	done; wait
-	@for session in $(D124_SESSIONS); do test -f $(V)/5_5_timing_$(1).$$session.misses || \
-		{ tail -20 $(V)/5_5_timing_$(1).$$session.log; echo "$(D124): 5_5_timing round $(1) $$session failed"; exit 1; }; done
-	@echo "$(D124): 5_5_timing round $(1), delay cells"
-	env ECO_ROUND=$(1) ECO_IN=$(V)/$(2).odb ECO_OUT=$(V)/5_5_timing_$(1).mended.odb \
-		ECO_MISSES_IN="$(foreach session,$(D124_SESSIONS),$(V)/5_5_timing_$(1).$(session).misses)" \
-		$(OPENROAD) $(D124_FLOW)/eco_timing.tcl > $(V)/5_5_timing_$(1).mend.log 2>&1 || { tail -20 $(V)/5_5_timing_$(1).mend.log; exit 1; }
-	@grep -h 'delay cells added' $(V)/5_5_timing_$(1).mend.log
-	@if grep -q 'fill removed, route again' $(V)/5_5_timing_$(1).mend.log; then \
-		echo "$(D124): 5_5_timing round $(1), route"; \
-		env ROUTE_IN=$(V)/5_5_timing_$(1).mended.odb ROUTE_OUT=$(V)/5_5_timing_$(1).odb ROUTE_REPORT=$(V)/5_5_timing_$(1) \
-			$(OPENROAD) $(LIB_DIR)/eco_route.tcl > $(V)/5_5_timing_$(1)_route.log 2>&1 || { tail -20 $(V)/5_5_timing_$(1)_route.log; exit 1; }; \
-	else \
-		cp $(V)/$(2).odb $(V)/5_5_timing_$(1).odb; \
-	fi
-	rm -f $(V)/5_5_timing_$(1).mended.odb
-endef
+D124_ROUNDS := 1 2 3 4
 
 $(V)/5_5_timing.key: $(V)/5_4_eco.odb $(D124_FLOW)/eco_timing.tcl $(D124_FLOW)/eco.tcl $(LIB_DIR)/eco_route.tcl \
 		$(SDC) constraints/shift.sdc $(SETUP) signoff/$(D124).toml FORCE
 	$(stage_key)
 
 $(V)/5_5_timing.odb: $(V)/5_5_timing.key
-	$(call d124_timing_round,1,5_4_eco)
-	$(call d124_timing_round,2,5_5_timing_1)
-	cp $(V)/5_5_timing_2.odb $@
+	@rm -f $(V)/5_5_timing_*.misses
+	@input=5_4_eco; for round in $(D124_ROUNDS); do \
+		echo "$(D124): 5_5_timing round $$round, parasitics of $$input"; \
+		signoff run signoff/$(D124).toml --only parasitics -D odb_stage=$$input --out $(D124_PARASITICS)_$$round \
+			> $(V)/5_5_timing_$${round}_parasitics.log 2>&1 || { tail -5 $(V)/5_5_timing_$${round}_parasitics.log; exit 1; }; \
+		for session in $(D124_SESSIONS); do \
+			mode=$${session%.*}; corner=$${session#*.}; \
+			spef=$$(for pair in $(D124_SPEF_NAMES); do test $${pair%%:*} = $$corner && echo $${pair#*:}; done); \
+			env MODE=$$mode CORNER=$$corner THREADS=2 ECO_IN=$(V)/$$input.odb \
+				ECO_MISSES_OUT=$(V)/5_5_timing_$$round.$$session.misses \
+				ECO_SPEF=$(D124_PARASITICS)_$$round/parasitics/$$spef.spef $(OPENROAD) $(D124_FLOW)/eco_timing.tcl \
+				> $(V)/5_5_timing_$$round.$$session.log 2>&1 & \
+		done; wait; \
+		misses=; for session in $(D124_SESSIONS); do \
+			test -f $(V)/5_5_timing_$$round.$$session.misses || { tail -20 $(V)/5_5_timing_$$round.$$session.log; \
+				echo "$(D124): 5_5_timing round $$round $$session failed"; exit 1; }; \
+			misses="$$misses $(V)/5_5_timing_$$round.$$session.misses"; \
+		done; \
+		echo "$(D124): 5_5_timing round $$round, delay cells"; \
+		env ECO_ROUND=$$round ECO_IN=$(V)/$$input.odb ECO_OUT=$(V)/5_5_timing_$$round.mended.odb ECO_MISSES_IN="$$misses" \
+			$(OPENROAD) $(D124_FLOW)/eco_timing.tcl > $(V)/5_5_timing_$$round.mend.log 2>&1 || \
+			{ tail -20 $(V)/5_5_timing_$$round.mend.log; exit 1; }; \
+		grep -h 'delay cells added' $(V)/5_5_timing_$$round.mend.log; \
+		if ! grep -q 'fill removed, route again' $(V)/5_5_timing_$$round.mend.log; then \
+			rm -f $(V)/5_5_timing_$$round.mended.odb; cp $(V)/$$input.odb $@; exit 0; \
+		fi; \
+		echo "$(D124): 5_5_timing round $$round, route"; \
+		env ROUTE_IN=$(V)/5_5_timing_$$round.mended.odb ROUTE_OUT=$(V)/5_5_timing_$$round.odb \
+			ROUTE_REPORT=$(V)/5_5_timing_$$round $(OPENROAD) $(LIB_DIR)/eco_route.tcl \
+			> $(V)/5_5_timing_$${round}_route.log 2>&1 || { tail -20 $(V)/5_5_timing_$${round}_route.log; exit 1; }; \
+		rm -f $(V)/5_5_timing_$$round.mended.odb; \
+		input=5_5_timing_$$round; \
+	done; \
+	echo "$(D124): 5_5_timing, round $(lastword $(D124_ROUNDS)) still mended and is left unchecked to sign-off"; \
+	cp $(V)/$$input.odb $@
 
 # Static drop feed points from the derivative's floorplan, committed as signoff/baghlan_bf124.sources.toml
 d124-power-sources: $(V)/rtl.done

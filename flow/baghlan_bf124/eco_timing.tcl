@@ -11,9 +11,10 @@ source [file join [file dirname [info script]] .. lib open.tcl]
 read_db $::env(ECO_IN)
 source $::env(FLOW_DIR)/eco.tcl
 
-# The floor leaves a few picoseconds for the nets that fill and the router move afterwards. Each
-# session lists every endpoint up to hold_window, so that two rounds show how far the slack of an
-# untouched endpoint moves with the route.
+# The floor leaves a few picoseconds for the nets that fill and the router move afterwards, and the
+# next round's extraction catches a larger move. Each session lists every endpoint up to
+# hold_window, so that two rounds show how far the slack of an untouched endpoint moves with the
+# route.
 set hold_floor 0.010
 set hold_window 0.050
 
