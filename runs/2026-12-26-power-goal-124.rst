@@ -297,9 +297,11 @@ then count 0.134 mW, where 96 reads an image at 26.0 pJ take 0.691 mW. We
 evaluated the views both ways for the banks and the transpose buffers, and
 for the beam table and the calibration table with the enable taken as high
 exactly when a read or a write is. The tool reads 2.45 mW of access energy in
-these ten macros, and with each enable counted once they take 11.66 mW. So
+these eight macros, and with each enable counted once they take 11.66 mW. So
 sign-off's power figures appear to leave out about 9 mW of SRAM access power,
-on every release. The grid buffers were not evaluated. The goal above follows
+on every release. The two grid buffers were not evaluated here. The run record
+"SRAM access power, 2026-12-26" counts all ten macros from the workload's
+accesses: 3.44 mW in the tool against 15.61 mW counted once for release 1.2. The goal above follows
 the tool's model, because sign-off judges it on that figure. The same model
 makes the bank and beam table reads grow about as (124/96) squared, 0.28 mW
 more than a linear count.
