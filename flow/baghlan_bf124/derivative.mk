@@ -54,8 +54,8 @@ d124-final: $(V)/rtl.done
 # The ECO rounds repair on the nominal extraction, but sign-off's slow corner takes maximum RC.
 # Run J met setup by +0.088 ns and slew there, and missed both at sign-off: u_gridder add_written
 # by -0.235 ns and the 380 um net that u_column_pass/_197_ (nand4_1) drives by 0.132 ns of slew.
-# So the stage first repairs setup, slew and capacitance in the functional mode on sign-off's own
-# slow-corner extraction, and routes what that touched.
+# So the stage first mends setup and slew in the functional mode on sign-off's own slow-corner
+# extraction (eco_setup.tcl), and routes what that touched.
 # Hold then follows in rounds. A round extracts its input as sign-off does, reads every mode and
 # corner in a session of its own, side by side, and then gives each endpoint below the floor one
 # delay cell for its worst miss over all sessions, with fill and routing after it. Routing can
@@ -69,7 +69,7 @@ D124_PARASITICS := $(BUILD)/signoff/$(D124)_parasitics
 D124_ROUNDS := 1 2 3 4
 
 $(V)/5_5_timing.key: $(V)/5_4_eco.odb $(D124_FLOW)/eco_timing.tcl $(D124_FLOW)/eco.tcl $(LIB_DIR)/eco_route.tcl \
-		$(LIB_DIR)/eco_hold.tcl $(D124_FLOW)/clock.tcl \
+		$(D124_FLOW)/eco_setup.tcl \
 		$(SDC) constraints/shift.sdc $(SETUP) signoff/$(D124).toml FORCE
 	$(stage_key)
 
@@ -78,13 +78,12 @@ $(V)/5_5_timing.odb: $(V)/5_5_timing.key
 	@echo "$(D124): 5_5_timing setup, parasitics of 5_4_eco"
 	signoff run signoff/$(D124).toml --only parasitics -D odb_stage=5_4_eco --out $(D124_PARASITICS)_0 \
 		> $(V)/5_5_timing_0_parasitics.log 2>&1 || { tail -5 $(V)/5_5_timing_0_parasitics.log; exit 1; }
-	@echo "$(D124): 5_5_timing setup, slew and capacitance at the slow corner"
-	env MODE=func CORNERS=slow ELECTRICAL=1 ECO_SETUP=1 ECO_CROSSINGS=1 ECO_IN=$(V)/5_4_eco.odb \
-		ECO_OUT=$(V)/5_5_timing_0.repaired.odb ECO_REPORT=$(V)/5_5_timing_0.paths.rpt \
-		ECO_SPEF=$(D124_PARASITICS)_0/parasitics/slow_1p08V_125C.spef $(OPENROAD) $(LIB_DIR)/eco_hold.tcl \
+	@echo "$(D124): 5_5_timing setup and slew at the slow corner"
+	env ECO_IN=$(V)/5_4_eco.odb ECO_OUT=$(V)/5_5_timing_0.repaired.odb \
+		ECO_SPEF=$(D124_PARASITICS)_0/parasitics/slow_1p08V_125C.spef $(OPENROAD) $(D124_FLOW)/eco_setup.tcl \
 		> $(V)/5_5_timing_0.log 2>&1 || { tail -20 $(V)/5_5_timing_0.log; exit 1; }
-	@grep -h 'nets to route' $(V)/5_5_timing_0.log
-	@if grep -q ': 0 cells new, resized or moved' $(V)/5_5_timing_0.log; then \
+	@grep -h '^setup: ' $(V)/5_5_timing_0.log
+	@if grep -q '^setup: 0 delay cells removed, 0 slew nets' $(V)/5_5_timing_0.log; then \
 		cp $(V)/5_4_eco.odb $(V)/5_5_timing_0.odb; \
 	else \
 		echo "$(D124): 5_5_timing setup, route"; \

@@ -17,6 +17,8 @@ source $::env(FLOW_DIR)/eco.tcl
 # route.
 set hold_floor 0.010
 set hold_window 0.050
+set eco_delay_small 0.08
+set eco_delay_large sg13g2_dlygate4sd3_1
 
 if {[info exists ::env(ECO_MISSES_OUT)]} {
     set mode $::env(MODE)
@@ -126,9 +128,17 @@ if {[llength $cells]} {
                 set load [get_pins [get_full_name $driver_cell]/A]
             }
         }
-        insert_buffer -buffer_cell $eco_delay_cell -load_pins $load \
+        # A miss of more than eco_delay_small takes the larger cell. The setup mending ahead of
+        # these rounds can take out a delay cell that served an SRAM pin, and that pin then
+        # misses by up to its 0.8 ns hold time at the slow corner.
+        set cell $eco_delay_cell
+        lassign [dict get $worst $name] slack setup
+        if {$hold_floor - $slack > $eco_delay_small && $setup >= 2 * $eco_delay_setup} {
+            set cell $eco_delay_large
+        }
+        insert_buffer -buffer_cell $cell -load_pins $load \
             -buffer_name ${tag}_$mended -net_name ${tag}_$mended
-        puts "$name: delay cell ${tag}_$mended at [get_full_name $load]"
+        puts "$name: $cell ${tag}_$mended at [get_full_name $load]"
         incr mended
     }
 
