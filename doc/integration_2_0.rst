@@ -20,14 +20,22 @@ the Baghlan-BF interface, section Register map. On 2.0 the ID register reads
 124 in its BEAMS field, and the tracker reads 124 beams from each set of the
 beam table, so the host loads that many.
 
-The figures of 2.0 below come from run H2 of the run record "Derivative
-first full pass, 2026-12-26" (commit 3ce8752), the derivative's first build to
-pass sign-off (SIGNOFF PASS, 29 checks) with every project check passing on
-its database. 2.0 is not released yet. Its release run will be built with a
-later flow whose tree and closing stages have changed since run H2, so every
-figure marked "run H2" will be replaced by that run's. The outline, the pin
-positions and the supply straps come from the floorplan, which that change
-does not touch, but they are marked as well.
+The figures of 2.0 below come from run J of the run record "Release 2.0 of
+the 124-beam derivative, 2026-12-26", which is 2.0's release run. It ran
+``make signoff-124 THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone from
+an empty build folder. Its stages up to 5_4_eco were built at commit 7459399,
+and the closing stage, 6_final and sign-off at commit e0f0fec, whose stage
+keys up to 5_4_eco are the same. Sign-off passed on its final database
+(SIGNOFF PASS, 29 checks, 6_final.odb with the MD5
+34437c5569625c5288376aa558543dde), and so did every project check but one.
+The divider-phase simulation at the fast corner passed all 26 of its cases
+but failed on its clock probe, which measured the core tree's delay to
+u_tracker/table_read_data[10] at 1.243 ns against the timer's 1.192 ns,
+0.051 ns apart where the check allows 0.05 ns. The same simulation without
+delays and at the slow corner passed. Every figure read from run J is marked
+"run J". The outline, the pin positions, the supply straps and the feed
+points come from the floorplan and are unchanged from run H2 of the run
+record "Derivative first full pass, 2026-12-26".
 
 What differs from release 1.2
 -----------------------------
@@ -37,7 +45,7 @@ What differs from release 1.2
 
    * - item
      - release 1.2
-     - 2.0 (run H2)
+     - 2.0 (run J)
    * - beam slots (BEAMS)
      - 96
      - 124
@@ -70,16 +78,16 @@ What differs from release 1.2
      - 6,720
    * - clk_core mean insertion, slow corner
      - 2.395 ns
-     - 2.471 ns
+     - 2.456 ns
    * - power, workload, typical corner, sign-off's figure
      - 66.33 mW (run G)
-     - 67.60 mW
+     - 67.62 mW
    * - power with each SRAM access counted once
      - 78.5 mW (run G)
      - 79.8 mW
    * - static drop, VDD / VSS
      - 0.11% / 0.10% (run G)
-     - 0.17% / 0.15%
+     - 0.19% / 0.15%
    * - feed points of the drop analysis, VDD / VSS
      - 264 / 224
      - 264 / 264
@@ -88,9 +96,11 @@ What differs from release 1.2
      - the same distances from each row's corner, with the north edge at
        y = 1617.84 um and the east edge at x = 2400.00 um
    * - views
-     - built by ``make views`` from release 1.2's database
-     - not built yet, to be built from the release database (section
-       Views)
+     - built by ``make views`` from release 1.2's database, with no Liberty
+       arcs for the ant_* and beam_* ports
+     - built by ``make d124-views`` from the release database and
+       self-tested by ``make d124-views-selftest``, with Liberty arcs for the
+       ant_* and beam_* ports related to clk_core (section Views)
 
 Clocks
 ------
@@ -98,7 +108,7 @@ Clocks
 The clock ports, their frequencies and the drivers and loads that the
 constraints assume are those of releases 1.x. The tree stage builds the same
 four trees on the larger core and sizes each clk_core leaf for its load, as
-release 1.2's power ECO did (934 of 937 leaves are sg13g2_buf_2 in run H).
+release 1.2's power ECO did (934 of 937 leaves are sg13g2_buf_2 in run J).
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -106,111 +116,111 @@ Insertion delay and skew
 The table gives the arrival at the registers' and SRAMs' clock pins as in the
 1.x notes (late rise with the 5% late derate, from the block's clock pin, and
 clk_half and clk_quarter from clk_core), with the skew within each tree in
-parentheses. The figures are from the project's check_clocks on run H2's
+parentheses. The figures are from the project's check_clocks on run J's
 final database. The targets are still 3.0 ns of insertion and 0.6 ns of skew.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock and tree (run H2)
+   * - clock and tree (run J)
      - sinks
      - slow (ns)
      - typical (ns)
      - fast (ns)
    * - clk_core
      - 6720
-     - 2.322 to 2.813 (0.491)
-     - 1.550 to 1.856 (0.306)
-     - 1.099 to 1.331 (0.231)
+     - 2.279 to 2.802 (0.522)
+     - 1.521 to 1.848 (0.327)
+     - 1.085 to 1.341 (0.256)
    * - clk_half
      - 52
-     - 2.505 to 2.592 (0.087)
-     - 1.610 to 1.706 (0.096)
-     - 1.121 to 1.219 (0.098)
+     - 2.504 to 2.588 (0.084)
+     - 1.610 to 1.703 (0.094)
+     - 1.122 to 1.218 (0.096)
    * - clk_quarter
      - 46
-     - 2.712 to 2.797 (0.085)
-     - 1.741 to 1.845 (0.104)
-     - 1.208 to 1.322 (0.114)
+     - 2.726 to 2.787 (0.060)
+     - 1.758 to 1.835 (0.077)
+     - 1.223 to 1.313 (0.089)
    * - clk_reg
      - 84
-     - 0.753 to 0.771 (0.018)
-     - 0.482 to 0.498 (0.016)
-     - 0.331 to 0.346 (0.015)
+     - 0.756 to 0.777 (0.021)
+     - 0.484 to 0.502 (0.018)
+     - 0.333 to 0.349 (0.016)
    * - test_clk, core tree (shift)
      - 6720
-     - 2.435 to 2.926 (0.491)
-     - 1.616 to 1.922 (0.306)
-     - 1.137 to 1.368 (0.231)
+     - 2.170 to 2.692 (0.522)
+     - 1.446 to 1.773 (0.327)
+     - 1.034 to 1.290 (0.256)
    * - test_clk, clk_half tree (shift)
      - 52
-     - 2.681 to 2.768 (0.087)
-     - 1.689 to 1.785 (0.096)
-     - 1.147 to 1.245 (0.098)
+     - 2.438 to 2.522 (0.084)
+     - 1.531 to 1.625 (0.094)
+     - 1.049 to 1.145 (0.096)
    * - test_clk, clk_quarter tree (shift)
      - 46
-     - 2.748 to 2.833 (0.085)
-     - 1.732 to 1.836 (0.104)
-     - 1.174 to 1.289 (0.114)
+     - 2.521 to 2.581 (0.060)
+     - 1.592 to 1.669 (0.077)
+     - 1.091 to 1.181 (0.089)
    * - test_clk, clk_reg tree (shift)
      - 84
-     - 2.835 to 2.853 (0.018)
-     - 1.779 to 1.795 (0.016)
-     - 1.208 to 1.223 (0.015)
+     - 2.615 to 2.637 (0.021)
+     - 1.637 to 1.656 (0.018)
+     - 1.120 to 1.137 (0.016)
 
 At the registers on either side of a crossing between clk_core and a divided
-clock the worst skew was 0.228 ns (clk_quarter to clk_core, slow corner). In
-shift mode the four trees' means lie within 0.194, 0.028 and 0.038 ns of each
-other at the slow, typical and fast corners. Note that test_clk reaches the
-core tree's latest register at 2.926 ns in shift mode at the slow corner,
-only 0.074 ns inside the insertion target.
+clock the worst skew was 0.219 ns (clk_core to clk_quarter, slow corner). In
+shift mode the four trees' means lie within 0.210, 0.037 and 0.032 ns of each
+other at the slow, typical and fast corners. test_clk reaches the core tree's
+latest register at 2.692 ns in shift mode at the slow corner, 0.308 ns inside
+the insertion target.
 
 Clock budget at the chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the mean arrival of each interface's clock at the
 block's registers, as the 1.x notes describe. Sign-off's clocks check of run
-H2 measured these means from the block's clock pins:
+J measured these means from the block's clock pins:
 
 .. list-table::
    :header-rows: 1
 
-   * - clock (run H2)
+   * - clock (run J)
      - slow (ns)
      - typical (ns)
      - fast (ns)
      - port registers off the mean, slow (ns)
    * - clk_core
-     - 2.471
-     - 1.609
-     - 1.124
-     - 0.124
+     - 2.456
+     - 1.600
+     - 1.119
+     - 0.166
    * - clk_half
-     - 2.473
-     - 1.606
+     - 2.469
+     - 1.604
      - 1.128
-     - 0.019
+     - 0.018
    * - clk_quarter
-     - 2.627
-     - 1.703
-     - 1.195
-     - 0.077
+     - 2.638
+     - 1.713
+     - 1.204
+     - 0.054
    * - clk_reg
-     - 0.727
-     - 0.464
-     - 0.318
-     - 0.008
+     - 0.730
+     - 0.466
+     - 0.320
+     - 0.011
    * - test_clk, shift, all trees
-     - 2.598
-     - 1.673
-     - 1.153
-     - 0.257
+     - 2.356
+     - 1.529
+     - 1.070
+     - 0.258
 
 The chip's clk_core tree should therefore reach a 2.0 copy's clk_core pin
-2.471 ns at the slow corner ahead of the channelizer's and the detection
-block's register clock pins, 0.076 ns more than for release 1.2, and scale
-down to 1.124 ns at the fast corner. clk_half and clk_quarter reach their
-registers within 0.16 ns of clk_core's mean, so one balance point still
+2.456 ns at the slow corner ahead of the channelizer's and the detection
+block's register clock pins, 0.061 ns more than for release 1.2, and scale
+down to 1.119 ns at the fast corner. clk_half and clk_quarter reach their
+registers within 0.19 ns of clk_core's mean, so one balance point still
 serves all three clocks of a copy, and both copies and both neighbors must
 be balanced to it.
 
@@ -227,7 +237,7 @@ falling behind. Any lapse beyond that leaves a lag, which the idle cycles
 make up at 2 cycles per image.
 
 Without backpressure an image's last word leaves 838 core cycles after its
-last sample, the figure measured by the workload run of run H2's sign-off.
+last sample, the figure measured by the workload run of run J's sign-off.
 When the last sample falls on a clk_quarter edge (the other phase in the
 specification) the figure is 840. Each cycle of lag adds 4 core cycles. With
 the antenna port at full rate the lag L, in clk_quarter cycles of 27.8 ns,
@@ -267,13 +277,13 @@ Scan chains
 Full scan covers 6,878 of the 6,880 flops, all but the two divider flops. The
 ports, lockup latches, shift timing and capture are those of the 1.x notes,
 section Test mode, and only the chain lengths differ. The table is from the
-scan shift simulation of run H2, which shifted a pattern through every chain
+scan shift simulation of run J, which shifted a pattern through every chain
 of the final netlist and saw each come out after exactly its chain's length.
 
 .. list-table::
    :header-rows: 1
 
-   * - chain (run H2)
+   * - chain (run J)
      - flops
      - trees, in shift order
      - lockup latches
@@ -287,8 +297,8 @@ of the final netlist and saw each come out after exactly its chain's length.
      - 3, sg13g2_dllrq_1
 
 A full load therefore takes 860 test_clk cycles, 34.4 us at 25 MHz. In run
-H2 shift mode met setup at every corner (worst +16.04 ns, slow) and hold at
-every corner (worst +0.011 ns, fast), and the port skew of 0.257 ns was within
+J shift mode met setup at every corner (worst +16.01 ns, slow) and hold at
+every corner (worst +0.010 ns, fast), and the port skew of 0.258 ns was within
 sign-off's 1.2 ns bar.
 
 Pin order
@@ -301,7 +311,8 @@ at the same size (0.20 um along the edge, 0.72 um deep). The die is 38.88 um
 wider and 26.46 um taller, so the north pins now lie at y = 1617.12 to
 1617.84 um and the east pins at x = 2399.28 to 2400.00 um. The south and west
 pins keep release 1.2's coordinates. The positions below were read from run
-H2's final database, and the project's floorplan check held them to the file.
+J's final database, where they are unchanged from run H2, and the project's
+floorplan check held them to the file.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +365,7 @@ H2's final database, and the project's floorplan check held them to the file.
 
    * - edge
      - pins
-     - from the row's corner (um, run H2)
+     - from the row's corner (um, run J)
    * - north
      - ant_valid, ant_first
      - 491.04, 508.80
@@ -412,12 +423,13 @@ Power
 The block has one supply, VDD at 1.2 V, and its ground VSS. Its supply pins
 are the TopMetal1 straps of its grid, which run north to south, and the
 TopMetal1 sides of its ring. The straps are 2.2 um wide, and each rail repeats
-every 75.6 um. The wider core takes one VSS strap more than release 1.2.
+every 75.6 um. The wider core takes one VSS strap more than release 1.2. Run
+J's straps and ring sides are unchanged from run H2.
 
 .. list-table::
    :header-rows: 1
 
-   * - net (run H2)
+   * - net (run J)
      - shapes on TopMetal1
      - x of the centre lines (um)
      - width (um)
@@ -438,7 +450,7 @@ every 75.6 um. The wider core takes one VSS strap more than release 1.2.
      - 18.44 and 2381.56
      - 5.0
 
-The layout has no TopMetal2, and run H2's check_tm2 found no TopMetal2 shape
+The layout has no TopMetal2, and run J's check_tm2 found no TopMetal2 shape
 in its GDS. The chip's TopMetal2 straps are expected as for releases 1.x, east
 to west across the block with each rail every 200 um, dropping to every
 TopMetal1 pin of their rail that they cross. The feed points of the static
@@ -471,40 +483,44 @@ Static drop
 ~~~~~~~~~~~
 
 The limit is 3% of 1.2 V (36 mV) on each rail, from the chip's supply to any
-cell, and the levels' drops add. The block's share is from run H2's static
-analysis at the workload's average power of 67.60 mW (typical corner):
+cell, and the levels' drops add. The block's share is from run J's static
+analysis at the workload's average power of 67.62 mW (typical corner):
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - limit
-     - block (run H2)
-     - left for the chip (run H2)
-     - worst point (um, run H2)
+     - block (run J)
+     - left for the chip (run J)
+     - worst point (um, run J)
    * - VDD
      - 36 mV (3%)
-     - 2.03 mV (0.17%)
-     - 33.97 mV (2.83%)
-     - (1920.7, 627.0)
+     - 2.23 mV (0.19%)
+     - 33.77 mV (2.81%)
+     - (1309.2, 989.9)
    * - VSS
      - 36 mV (3%)
-     - 1.79 mV (0.15%)
-     - 34.21 mV (2.85%)
+     - 1.78 mV (0.15%)
+     - 34.22 mV (2.85%)
      - (1770.4, 624.0)
 
-Both worst points lie in the east half of band B, where beam_output's added
-entries sit, next to clk_core tree buffers. The analysis was not repeated at
-the estimate below, and dynamic drop was not analysed.
+The VSS worst point lies in the east half of band B, where beam_output's added
+entries sit, next to a clk_core tree buffer. The VDD worst point lies in band A
+just above u_transpose0's halo, at delaybuf_39_clk_core, one of the
+sg13g2_buf_16 delay buffers on clk_core. The analysis read all 264 feed points
+of each rail. It was not repeated at the estimate below, and dynamic drop was
+not analysed.
 
 Power per copy
 ~~~~~~~~~~~~~~
 
 Sign-off's power tool counts each SRAM access at a fraction of its energy,
 as the 1.x notes explain in section Power with each SRAM access counted once.
-On run H2 it counts 3.41 mW of SRAM access power where counting each access
-once gives 15.58 mW (run record "SRAM access power, 2026-12-26"). For the
-chip's supply budget we recommend the estimate:
+On run J it counts 3.41 mW of SRAM access power where counting each access
+once gives 15.58 mW, both as in run H2, with scripts/sram_access_power.py as
+the run record "SRAM access power, 2026-12-26" describes. For the chip's
+supply budget we recommend the estimate:
 
 .. list-table::
    :header-rows: 1
@@ -513,13 +529,13 @@ chip's supply budget we recommend the estimate:
      - one copy
      - two copies
      - current per copy at 1.2 V
-   * - sign-off (run H2)
-     - 67.60 mW
+   * - sign-off (run J)
+     - 67.62 mW
      - 135.2 mW
-     - 56.3 mA
-   * - estimate, each SRAM access counted once (run H2)
+     - 56.4 mA
+   * - estimate, each SRAM access counted once (run J)
      - 79.8 mW
-     - 159.5 mW
+     - 159.6 mW
      - 66.5 mA
 
 The workload includes the table loads at its start, so its images come 561
@@ -532,39 +548,39 @@ Keep-outs and halos
 
 The die is 2400.00 by 1617.84 um (3.883 mm2) with its origin at the southwest
 corner, and the core is 2349.12 by 1564.92 um at (25.44, 26.46) um, as the
-floorplan stage built it and run H2's final database holds it. The outline is
+floorplan stage built it and run J's final database holds it. The outline is
 derived in the specification, section Outline and floorplan, from the trial
 placement of the run record "Derivative first synthesis and trial placement,
 2026-12-26". It is locked, since the derivative's sign-off goals hold its die
 area at the specification's limit of 3,883,000 um2.
 
-The block routes signals on Metal2 to Metal5 (run H2 has no signal wire on
+The block routes signals on Metal2 to Metal5 (run J has no signal wire on
 Metal1, TopMetal1 or TopMetal2) and uses Metal1, Metal5 and TopMetal1 for its
 grid. The chip may therefore route over the block on TopMetal2 only, its
 supply straps included, and TopMetal2 signals must leave room for the straps
-that the drop figure assumes. The LEF abstract is written as for releases 1.x
-and will obstruct Metal1 to Metal5 and TopMetal1 over the whole outline, but
-it has not been built for 2.0 yet.
+that the drop figure assumes. As for releases 1.x, run J's LEF abstract
+obstructs Metal1 to Metal5 and TopMetal1 over the whole outline.
 
 The margins between the core and the die edge are those of releases 1.x,
 25.44 um on the east and west and 26.46 um on the north and south. The west
 and east sides of the ring cover 8.94 to 20.94 um from the west and east
 edges, and they and the TopMetal1 straps run from 9.96 um above the south
-edge to 9.96 um below the north edge. Run H2's final database holds no ring
+edge to 9.96 um below the north edge. Run J's final database holds no ring
 shape along the north and south edges. The signal pins lie at the die edge,
 and the chip reaches them from outside the outline. As for releases 1.x the
 floorplan defines no halo outside the outline and the block needs none. The
-GDS of run H2 has no metal fill, and sign-off's DRC did not check density, so
+GDS of run J has no metal fill, and sign-off's DRC did not check density, so
 the chip's fill and density check must cover the block.
 
 Every macro keeps its 40 um halo free of rows and cells, and the two macros of
 each row are 70 um apart. The macros sit in the same order and orientations as
-in releases 1.x, moved with the wider west column and the taller bands:
+in releases 1.x, moved with the wider west column and the taller bands. Run
+J places them exactly where run H2 did:
 
 .. list-table::
    :header-rows: 1
 
-   * - instance (run H2)
+   * - instance (run J)
      - orientation
      - x (um)
      - y (um)
@@ -612,11 +628,76 @@ in releases 1.x, moved with the wider west column and the taller bands:
 Views
 -----
 
-The hand-off views of 2.0 are built by make from the release database and
-GDS, in the same set as release 1.2's, and each is read back. The derivative's
-views have not been built yet, so none of them was checked against these
-notes. What the 1.x notes, section Views, say about the views' limits applies
-to them. In particular the Liberty models carry no arcs for the ant_* and
-beam_* ports, because the divided clocks start inside the block, so the
-antenna and beam interfaces must be timed flat from the netlist, the SPEF and
-the SDC.
+The hand-off views of 2.0 are built by ``make d124-views`` from the release
+database and GDS into build/baghlan_bf124/views/, in the same set as release
+1.2's, and each is read back. ``make d124-views-selftest`` then damages a copy
+of each view and expects every read-back to fail on it. The Baghlan-BF
+integration notes, section Views, describe what the views hold, how they are
+read back and what they leave out, and all of it applies to 2.0.
+
+Unlike release 1.2's, the Liberty models of 2.0 carry setup and hold arcs for
+the ant_* and beam_* inputs and clock-to-output arcs for ant_ready and the beam
+outputs, all related to clk_core. Each arc counts from the rising clk_core edge
+on which the divided clock rises, so the chip's constraints must give the
+antenna and beam ports their divided period, as those notes show in their
+section Liberty models.
+
+In run J the nine views were built from the final database by ``make
+d124-views-selftest``, and every read-back passed on them and failed on its
+damaged copy. The LEF read-back found all 160 pins where the final
+database has them, so the LEF agrees with the positions in section Pin order.
+The arc read-back compared each of the 110 antenna and beam arcs with flat
+timing at every corner. The table gives the worst port of each interface and
+kind as model / flat, with the functional constraints in full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc (run J)
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - antenna setup
+     - 0.360 / 0.587 (ant_first)
+     - 0.150 / 0.292 (ant_valid)
+     - 0.037 / 0.137 (ant_valid)
+   * - antenna hold
+     - 1.353 / 1.542 (ant_data[2])
+     - 0.927 / 1.049 (ant_data[5])
+     - 0.698 / 0.782 (ant_first)
+   * - ant_ready clock-to-output, latest
+     - 3.355 / 3.487
+     - 2.180 / 2.264
+     - 1.524 / 1.583
+   * - ant_ready clock-to-output, earliest
+     - 3.355 / 3.099
+     - 2.180 / 2.008
+     - 1.524 / 1.409
+   * - beam_ready setup
+     - 0.932 / 1.193
+     - 0.481 / 0.649
+     - 0.208 / 0.325
+   * - beam_ready hold
+     - 1.687 / 1.881
+     - 1.133 / 1.259
+     - 0.834 / 0.921
+   * - beam output clock-to-output, latest
+     - 3.679 / 3.822 (beam_data[2])
+     - 2.386 / 2.477 (beam_data[2])
+     - 1.660 / 1.723 (beam_data[2])
+   * - beam output clock-to-output, earliest
+     - 3.286 / 3.061 (beam_data[16])
+     - 2.147 / 1.998 (beam_data[16])
+     - 1.512 / 1.410 (beam_data[8])
+
+The comparison passed at every corner. Under the writer's own conditions (no
+driving cells, no derates) the setup and hold arcs of the 19 inputs agreed
+with flat timing within 0.001 ns, and the clock-to-output arcs of the 36
+outputs came out at most 0.089, 0.057 and 0.037 ns later than flat timing at
+the slow, typical and fast corners. With the constraints' derates and drivers,
+flat timing needs up to 0.261 ns more setup or hold than the model (beam_ready
+setup at the slow corner), and the outputs arrive up to 0.143 ns later. Each
+output has one clock-to-output value in the models, the latest, so a hold
+check at the chip on ant_ready or a beam output takes an arrival up to 0.303 ns
+later than the block's earliest flat one (slow corner, 0.206 typical, 0.133
+fast). These hold checks must be timed flat or be given that much margin.
