@@ -38,13 +38,13 @@ within a picosecond. The hand-off views of ``make views`` come from release
 1.2's database.
 
 The derivative at 124 beam slots, level baghlan_bf124, is a second product
-beside releases 1.x and will be released as 2.0. It has release 1.1's
-function, ports, port budgets, clocks, register map and pin order, and an
-outline of its own. Its detection block must take words at a higher rate
-(section Beam rate). Every other figure in these notes belongs to releases
-1.0 to 1.2 and holds only for them: outline, pin positions, clock and power
-figures, scan chains and views. The derivative's figures come from its own
-build.
+beside releases 1.x, release 2.0. It has release 1.1's function, ports,
+port budgets, clocks, register map and pin order, and an outline of its own.
+Its detection block must take words at a higher rate (section Beam rate).
+Every other figure in these notes belongs to releases 1.0 to 1.2 and holds
+only for them: outline, pin positions, clock and power figures, scan chains
+and views. The Baghlan-BF 2.0 integration notes give release 2.0's figures,
+from its release run.
 
 Clocks
 ------
@@ -902,14 +902,16 @@ power, 2026-12-26"). These are estimates, not sign-off figures:
      - 3.4 / 15.6 mW
      - 78.5 mW
      - 157.0 mW
-   * - 2.0 (derivative, run H2)
+   * - 2.0 (run J2)
      - 67.6 mW
      - 3.4 / 15.6 mW
      - 79.8 mW
-     - 159.5 mW
+     - 159.6 mW
 
-The figure for 2.0 is from the derivative's run H2 until its release run
-replaces it. At the estimate a copy of release 1.2 draws about 65 mA. The
+Sign-off's figure for 2.0 is its release run's (67.62 mW), and its access
+power is the record's, counted on the derivative's workload, which the
+release leaves as it was. At the estimate a copy of release 1.2 draws about
+65 mA. The
 drop analysis above was not repeated at that power, and the sign-off goals
 stay in the tool's terms.
 
@@ -1119,52 +1121,52 @@ the constraints' 20 fF load. Under the writer's own conditions (no driving
 cells, no derates) every setup and hold arc must agree with flat timing
 within 0.005 ns, and every clock-to-output arc must not be earlier. The
 table gives the worst port of each interface and kind as model / flat with
-the functional constraints in full, from ``make d124-views`` on run H2's
-final database:
+the functional constraints in full, from ``make d124-views`` on release 2.0's
+final database (run J), with the worst port in parentheses:
 
 .. list-table::
    :header-rows: 1
 
-   * - arc, worst port
+   * - arc
      - slow (ns)
      - typical (ns)
      - fast (ns)
-   * - antenna setup, ant_first
-     - 1.048 / 1.308
-     - 0.585 / 0.750
-     - 0.290 / 0.404
-   * - antenna hold, ant_data[5]
-     - 1.355 / 1.545
-     - 0.929 / 1.052
-     - 0.692 / 0.777
+   * - antenna setup
+     - 0.360 / 0.587 (ant_first)
+     - 0.150 / 0.292 (ant_valid)
+     - 0.037 / 0.137 (ant_valid)
+   * - antenna hold
+     - 1.353 / 1.542 (ant_data[2])
+     - 0.927 / 1.049 (ant_data[5])
+     - 0.698 / 0.782 (ant_first)
    * - ant_ready clock-to-output, latest
-     - 3.319 / 3.449
-     - 2.156 / 2.239
-     - 1.509 / 1.566
+     - 3.355 / 3.487
+     - 2.180 / 2.264
+     - 1.524 / 1.583
    * - ant_ready clock-to-output, earliest
-     - 3.319 / 3.068
-     - 2.156 / 1.989
-     - 1.509 / 1.396
+     - 3.355 / 3.099
+     - 2.180 / 2.008
+     - 1.524 / 1.409
    * - beam_ready setup
-     - 1.535 / 1.827
-     - 0.876 / 1.062
-     - 0.499 / 0.629
+     - 0.932 / 1.193
+     - 0.481 / 0.649
+     - 0.208 / 0.325
    * - beam_ready hold
-     - 1.184 / 1.409
-     - 0.819 / 0.965
-     - 0.648 / 0.748
-   * - beam output clock-to-output, latest (beam_data[21])
-     - 3.671 / 3.815
-     - 2.379 / 2.470
-     - 1.654 / 1.717
-   * - beam output clock-to-output, earliest (beam_data[15])
-     - 3.267 / 3.046
-     - 2.132 / 1.985
-     - 1.500 / 1.399
+     - 1.687 / 1.881
+     - 1.133 / 1.259
+     - 0.834 / 0.921
+   * - beam output clock-to-output, latest
+     - 3.679 / 3.822 (beam_data[2])
+     - 2.386 / 2.477 (beam_data[2])
+     - 1.660 / 1.723 (beam_data[2])
+   * - beam output clock-to-output, earliest
+     - 3.286 / 3.061 (beam_data[16])
+     - 2.147 / 1.998 (beam_data[16])
+     - 1.512 / 1.410 (beam_data[8])
 
 In that run the comparison passed at every corner. The setup and hold arcs
-of the 19 inputs agreed with flat timing under the writer's conditions to
-the picosecond. The writer builds each clock-to-output table from the
+of the 19 inputs agreed with flat timing under the writer's conditions
+within 0.005 ns. The writer builds each clock-to-output table from the
 output driver's own delay table rather than from the routed net, and the
 36 outputs' arcs came out at most 0.089, 0.057 and 0.037 ns later than
 flat timing at the slow, typical and fast corners. The differences in the
@@ -1172,13 +1174,13 @@ table come from what the models leave to the chip:
 
 * The constraints' derates (5% early and late) and the sg13g2_buf_4 and
   sg13g2_buf_8 drivers are not in the models. With them, flat timing needs
-  up to 0.292 ns more setup or hold than the model (beam_ready at the slow
-  corner), and the outputs arrive up to 0.144 ns later. The chip's own
+  up to 0.261 ns more setup or hold than the model (beam_ready setup at the
+  slow corner), and the outputs arrive up to 0.143 ns later. The chip's own
   derates and drivers stand in for them.
 * The writer gives each output one clock-to-output value, the latest. A
   hold check at the chip on ant_ready or a beam output therefore takes an
-  arrival up to 0.302 ns later than the block's earliest flat one (slow
-  corner, 0.205 typical, 0.133 fast), which is optimistic. The hold checks
+  arrival up to 0.303 ns later than the block's earliest flat one (slow
+  corner, beam_data[12]; 0.206 typical, 0.133 fast), which is optimistic. The hold checks
   of these outputs and of the register port's outputs must be timed flat or
   be given that much margin.
 * The models leave out the block's clock uncertainty, as the port budgets

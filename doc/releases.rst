@@ -2,64 +2,118 @@ Release notes
 =============
 
 Baghlan-BF is handed to chip integration as numbered releases. Release 1.0 was
-built from the frozen RTL, and every later release is an ECO on the last
+built from the frozen RTL, and releases 1.1 and 1.2 are ECOs on the last
 one's final database, so rtl/, tb/ and the flow up to 6_final stay release
 1.0's and ``make final`` keeps rebuilding it. Each ECO has its own make
 fragment, its own sign-off configuration with the same locked limits and a
-frozen table, and its own targets. A release is named by its commit.
+frozen table, and its own targets. Release 2.0, the derivative at 124 beam
+slots, is laid out afresh from patched copies of the sources, with limits of
+its own. A release is named by its commit.
 
-Derivative at 124 beam slots, not released
-------------------------------------------
+Release 2.0, the derivative at 124 beam slots
+---------------------------------------------
 
-The derivative, level baghlan_bf124, carries 124 beam slots with release
-1.1's function and is laid out afresh on its own outline, 2349.12 by
-1564.92 um of core. It is to be released as 2.0 once its outline has joined
-its limits and its closure is done. Its sources are rtl/ with
-eco/resync_rtl.patch and eco/beams124_rtl.patch, its bench release 1.1's with
-eco/beams124_bench.patch, its cases tests/cases/beams124, and
-flow/baghlan_bf124 holds its block files and make fragment. ``make
-signoff-124`` builds it from an empty build folder and signs it off with
-signoff/baghlan_bf124.toml. Releases 1.0 to 1.2 are unchanged by it: at the
-derivative's commits, every stage key of the three releases equals run G's,
-so ``make final eco-final power-final`` rebuilds nothing (run record
-"Derivative first full pass, 2026-12-26").
+Release 2.0 is the derivative baghlan_bf124. It carries 124 beam slots with
+release 1.1's function and is laid out afresh on its own outline, 2400.00 by
+1617.84 um of die (3.883 mm2, the limit's outline) and 2349.12 by 1564.92 um
+of core. It is not an ECO of release 1.2, and releases 1.0 to 1.2 stay
+released beside it. Its sources are rtl/ with eco/resync_rtl.patch and
+eco/beams124_rtl.patch, its bench release 1.1's with eco/beams124_bench.patch,
+its cases tests/cases/beams124, and flow/baghlan_bf124 holds its block files
+and make fragment. ``make signoff-124`` builds it from an empty build folder
+and signs it off with signoff/baghlan_bf124.toml, ``make d124-views`` writes
+its hand-off views and ``make d124-views-selftest`` reads them back.
 
-Its first full pass (runs H and H1) missed hold at the fast corner by
-0.007 ns on one SRAM address pin, and a closing stage on sign-off's
-parasitics now mends hold below +0.010 ns with delay cells (run H2). The
-run record gives the figures.
+Against the first full pass (run H2, run record "Derivative first full pass,
+2026-12-26") the release mends at their causes what that pass left:
 
-Known weaknesses of the derivative, found while building it:
+* The tree stage repairs setup at the slow corner alone and leaves hold to
+  global route. With both corners loaded its hold repair had put three delay
+  cells on datapath_reset_n for removal checks that mixed the corners. The
+  recovery from that net now has +1.99 ns, where it was the worst setup path
+  at +0.046 ns (run record "Derivative datapath reset net, 2026-12-26").
+* test_clk's port buffer takes the root buffer's size, so shift-mode
+  insertion is 2.692 ns at the slow corner, below the functional 2.802 ns,
+  where it was 2.926 ns (run record "Derivative shift-mode insertion delay,
+  2026-12-26").
+* The closing stage first mends setup and slew on sign-off's slow-corner
+  extraction, then reads every mode and corner before it gives each hold
+  miss one delay cell, ahead of a single-load buffer where the SRAMs'
+  slew-dependent hold would grow, and repeats on a new extraction until
+  nothing is below its floor (run records "Derivative closing stage, one
+  delay cell for each miss" and "Release 2.0 of the 124-beam derivative",
+  2026-12-26).
+* The bench's backpressure run covers the other phase, in which each image's
+  last sample falls on a clk_quarter edge, with lapses of 44, 15 and 45
+  cycles (the specification, Backpressure at 124 beams).
+* The Liberty models of the views carry arcs for the ant_ and beam_ ports
+  against clk_core at the divided clock's edge (the integration notes,
+  views).
 
-* In shift mode at the slow corner test_clk reaches the core tree's latest
-  register 2.926 ns after the port, 0.074 ns inside the 3.0 ns target, and
-  the four trees' means spread by 0.194 ns. The specification sets no target
-  for the spread.
-* The worst setup path, on the datapath reset net from u_clock_reset, carries
-  two delay cells of 0.62 and 0.68 ns that hold repair put there, and had
-  +0.046 ns in the first pass. They were not looked into.
-* The closing stage reads one extraction for every session, so the
-  shift-mode sessions see the nets that a functional session added without
-  parasitics, and three SRAM pins got a second delay cell.
-* The beam port's lapse behaviour is tested in the workload's phase only,
-  with one place for each lapse. The limits of 15 and 44 cycles in the other
-  phase rest on the specification's arithmetic and on scratch runs, as do the
-  results for lapses of 44, 46 and 15 given in the bench patch's header.
-* By the specification's own sum a lag of 59 cycles at 96 beams would step
-  the latency by 4 core cycles as a lag of 45 does at 124. It has not been
-  simulated on releases 1.x.
+Release 2.0's flow and configuration are those of commit e0f0fec, and the
+release commit adds only records and documents to it. Run J built it in a
+clean clone from an empty build folder with ``make signoff-124 THREADS=8
+SIGNOFF_FLAGS=--record``. Its stages up to 5_4_eco were built at 7459399,
+whose stage keys up to there are e0f0fec's, and the command was run again
+in the same folder at e0f0fec for the closing stage, 6_final, sign-off and
+the project's checks (run J2). No single run has gone from an empty folder
+to sign-off at e0f0fec.
+
+On the final database (MD5 34437c5569625c5288376aa558543dde) the recorded
+sign-off gave SIGNOFF PASS with 29 checks, the kit's extra DRC rules among
+them, and ``signoff run signoff/baghlan_bf124.toml --release`` gave SIGNOFF
+PASS with 30. Setup is +0.081 ns and hold +0.010 ns at worst, power at the
+workload 67.62 mW against the goal of 71.5 mW, and static drop 0.19% on VDD.
+Every project check passed except the divider-phase simulation at the fast
+corner: all of its pulse and pair cases passed, and its comparison of the
+core tree probe's simulated clock delay with the timer's read 0.051 ns
+against its own tolerance of 0.050 ns. ``make d124-views-selftest`` built
+the nine views from that database, read each back and saw each read-back
+fail on its damaged copy. The run record "Release 2.0 of the 124-beam
+derivative, 2026-12-26" gives the figures, and the README's targets table
+sets them beside run H2's.
+
+Before 2.0 is handed off, one ``make signoff-124`` should go from an empty
+folder to sign-off at the release's flow commit, and the divider-phase
+check's miss should be closed at its cause.
+
+Known weaknesses of release 2.0:
+
+* No single ``make signoff-124`` has run from an empty folder to sign-off
+  at the release's flow commit, as said above.
+* The worst setup path, +0.081 ns at the slow corner, runs from the core
+  tree's latest register in the interpolator through 23 cells, and the
+  clk_core skew at the slow corner is 0.522 ns against 0.491 ns in run H2
+  and 0.6 ns allowed.
+* The fast-corner hold sessions at global route load the fast corner alone
+  and so cannot see slow-corner setup. One of them put a 0.79 ns delay cell
+  on a register that feeds a gridder path, which the closing stage then
+  took out. The global-route stage itself is unchanged.
+* The closing stage's floor of +0.010 ns ends the worst hold there
+  (+0.0101 ns at the fast corner). A route can move an untouched net by more
+  than the floor (0.065 ns in one trial), and only the stage's next
+  extraction sees it.
+* In shift mode at the slow corner the reg tree's mean is 0.209 ns after the
+  core tree's. The specification sets no target for the spread, and the
+  crossing report does not cover paths between the reg tree and the others.
+* The views' Liberty models give each output one clock-to-output arc, the
+  latest, so a chip hold check on ant_ready or the beam outputs that uses
+  them is up to 0.303 ns optimistic at the slow corner (run J's views,
+  beam_data[12]).
 * signoff's power model multiplies the SRAM views' enable and read or write
   enable duties as if independent, though the wrappers drive them from one
   signal, so about 3.4 mW of access power is counted in the ten macros where
   counting each access once gives about 15.6 mW (run record "SRAM access
-  power, 2026-12-26"). Every
-  release's power figure and goal is in the tool's model. The sign-off power
-  check passes, so no row stands for it.
+  power, 2026-12-26"). Every release's power figure and goal is in the tool's
+  model.
 * The workload's power window includes the table loads at its start, so the
   images come 561 core cycles apart on average, not 256.
-* The derivative's views, its ``--release`` run and the views self-test were
-  not run.
-* Release 1.1's weaknesses below hold for the derivative too, and its two
+* By the specification's own sum a lag of 59 cycles at 96 beams would step
+  the latency by 4 core cycles as a lag of 45 does at 124. It has not been
+  simulated on releases 1.x.
+* The floorplan asks for a supply ring on Metal5 and TopMetal1, and the
+  layout holds only its TopMetal1 sides, as in releases 1.x.
+* Release 1.1's weaknesses below hold for release 2.0 too, and its two
   mutant survivors are release 1.1's.
 
 Release 1.2, power ECO

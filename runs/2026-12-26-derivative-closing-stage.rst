@@ -160,3 +160,28 @@ so the stage reads a new extraction after every routed round, and its last
 round is one that found nothing to mend. An endpoint just above the floor,
 such as A_DIN[6] at +0.011 ns, is left alone, and only a route that moves its
 own net can take it below zero.
+
+Release run
+-----------
+
+In run J2 (run record "Release 2.0 of the 124-beam derivative, 2026-12-26")
+the stage first took one delay cell out for setup and buffered one slew net,
+then read six sessions in each of two rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - endpoints below +0.010 ns
+     - delay cells
+   * - 1
+     - 2 (u_cal_table A_ADDR[4] at +0.009 ns, u_grid_buffer0 A_ADDR[1] at
+       +0.010 ns, both at the fast corner)
+     - 2 dlygate4sd1, one ahead of place22067 and one at the pin
+   * - 2
+     - 0
+     - none, the stage ends
+
+Sign-off then read +0.0101 ns as the worst hold, at u_cal_table A_DIN[0] at
+the fast corner in both modes, an endpoint above the floor that no round
+touched.

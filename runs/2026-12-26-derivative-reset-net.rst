@@ -125,6 +125,37 @@ a gridder path. The fast-corner hold session at global route put a 0.79 ns
 dlygate4sd3 (slow corner) on that register's output, ahead of both loads.
 That session loads the fast corner alone, so it cannot see the slow corner's
 setup. The ECO rounds on the extracted database repair setup at the slow
-corner alone and hold with both corners loaded, and run H's -0.36 ns on
-reg_rdata[4] was closed there the same way. The release run shows how this
-path ended.
+corner alone and hold with both corners loaded, and they closed it to
++0.088 ns on their nominal extraction, as they closed run H's -0.36 ns on
+reg_rdata[4]. Sign-off's maximum RC still read -0.235 ns, and the closing
+stage now takes such a delay cell out (run record "Release 2.0 of the
+124-beam derivative, 2026-12-26").
+
+Release run
+-----------
+
+Run J2, sign-off of release 2.0 at the slow corner in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run H2
+     - run J2
+   * - delay cells ahead of the distribution of datapath_reset_n
+     - 2 (and 1 inside it)
+     - 0
+   * - worst recovery through datapath_reset_n
+     - +0.046 ns (u_gridder round_q_real[9])
+     - +1.986 ns (u_column_fft stage4_imag[13])
+   * - worst setup of the block
+     - +0.046 ns, the recovery above
+     - +0.081 ns, u_interpolator digit_two[13] to sum_row[78]
+
+The worst setup path now lies in the interpolator's accumulator. It starts
+at digit_two[13], the core tree's latest register at 2.859 ns, which sits
+behind five leaf_trim buffers of the tree stage's skew trim, and ends at
+sum_row[78], whose clock arrives 0.46 ns earlier once the derates and their
+common-path credit are counted. In between lie 0.60 ns of clock-to-output and
+23 cells of logic (5.29 ns). That is the tree's skew working against one long
+path, and it met at +0.081 ns. No RTL change was needed.

@@ -96,3 +96,104 @@ the fast) would bring the slow spread down, but would leave the reg tree
 about 0.09 ns early at the fast corner, which the hold of the paths from it
 into the core tree would pay. The half and quarter chains lie within
 0.03 ns of the core tree at the fast corner. No stage is taken out.
+
+Release run
+-----------
+
+Run J2's project checks (check_clocks and the crossing report on 6_final
+with sign-off's parasitics) give, for the core tree's latest register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - run H2, functional
+     - run H2, shift
+     - run J2, functional
+     - run J2, shift
+     - margin to 3.0 ns, shift
+   * - slow
+     - 2.813
+     - 2.926
+     - 2.802
+     - 2.692
+     - 0.308
+   * - typical
+     - 1.856
+     - 1.922
+     - 1.848
+     - 1.773
+     - 1.227
+   * - fast
+     - 1.331
+     - 1.368
+     - 1.341
+     - 1.290
+     - 1.710
+
+Shift-mode insertion is now below the functional one at every corner. The
+means of the trees in shift mode, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - core
+     - half
+     - quarter
+     - reg
+     - spread
+   * - slow
+     - 2.414
+     - 2.503
+     - 2.531
+     - 2.623
+     - 0.210
+   * - typical
+     - 1.608
+     - 1.607
+     - 1.635
+     - 1.645
+     - 0.037
+   * - fast
+     - 1.159
+     - 1.128
+     - 1.155
+     - 1.127
+     - 0.032
+
+The reg tree is again the late one at the slow corner (0.209 ns) and early
+at the fast (0.032 ns), as in run H2, so the same reasoning keeps its 13
+stages. The crossing report's shift-mode hold between the trees, the margin
+that the balance serves, is in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - slow
+     - typical
+     - fast
+   * - core tree to half tree
+     - +0.737
+     - +0.484
+     - +0.311
+   * - half tree to core tree
+     - +0.543
+     - +0.263
+     - +0.116
+   * - core tree to quarter tree
+     - +0.520
+     - +0.357
+     - +0.242
+   * - quarter tree to core tree
+     - +0.732
+     - +0.400
+     - +0.220
+
+The tightest, half tree to core tree at the fast corner, has +0.116 ns. The
+half tree's mean is 0.031 ns earlier than the core tree's there, so one
+stage less on its chain (about 0.05 ns at the fast corner) would take about
+that much from this margin. No stage was taken out. The crossing report does
+not cover paths between the reg tree and the others, so the reg tree's margin
+at the fast corner rests on the mean arrivals above, not on a measured path.

@@ -26,3 +26,11 @@ run,commit,stage reached,outline um,BEAMS,cells,cell area mm2,utilization %,clk_
 2026-12-26-derivative-trial-c,3ca04b8,3_3 detail placement,2349 x 1565,124,61208,1.000 (placed),52.0,+0.310,0,-0.440,not routed,not routed,"outline derived from trial b's 1.000 mm2; early sign-off passes 4 checks"
 2026-12-26-derivative-first-pass,fd77b49,6_final GDS from an empty build folder (run H) and whole sign-off with every project check on it (run H1 at 6c90f58),2349 x 1565,124,61208,1.042 (routed),53.2,+0.046,0,-0.007,0 (global route),0,"SIGNOFF FAIL: slack (hold -0.0069 ns at the fast corner in both modes, u_cal_table A_ADDR[4]) and record (no --record); power 67.60 mW against a goal of 71.5; 934 of 937 leaves buf_2; clk_core skew 0.491 ns, insertion 2.813 ns; divider-phase failed on its probe through a clock gate; every other project check passed"
 2026-12-26-derivative-closing-stage,3ce8752,closing stage on sign-off's parasitics and 6_final on run H's build folder; whole sign-off and every project check (run H2),2349 x 1565,124,61208,1.042 (routed),53.2,+0.046,0,+0.011,not reported by the incremental router,0,"SIGNOFF PASS baghlan_bf124, 29 checks, figures recorded; 7 delay cells on four SRAM input pins; power 67.60 mW against 71.5; every project check passes; 84 min"
+2026-12-26-derivative-tree-trial-a1,75dd5b7 with the tree stage's repair at the slow corner alone (not committed),5_1 global route on run H's tree,2349 x 1565,124,61208,not recorded,not recorded,-0.32 (global route),not recorded,+0.091 (global route),not recorded,not routed,"tree-stage hold repair at the slow corner alone put 170 delay cells on placement parasitics; no delay ahead of datapath_reset_n, its recovery +1.79 ns; u_gridder add_written -0.32 ns through a 0.79 ns delay cell from the fast-corner hold session; 445 delay cells in the block against run H's 873"
+2026-12-26-derivative-tree-trial-a2,7459399's tree-stage repair (setup only at the slow corner),5_1 global route on run H's tree,2349 x 1565,124,61208,not recorded,not recorded,-0.32 (global route),not recorded,+0.096 (global route),not recorded,not routed,"no delay ahead of datapath_reset_n, its recovery +1.80 ns against run H's +0.09 ns; the same add_written path at -0.32 ns; 448 delay cells"
+2026-12-26-derivative-tree-trial-b,7459399's leaf step (test_clk port buffer to buf_16),4_1_cts from run H's placement,2349 x 1565,124,61208,not recorded,not recorded,not recorded,not recorded,not recorded,not routed,not routed,"shift balance: core tree's mean 2.589 ns before balance against 2.826 ns in run H; 11 / 10 / 13 stages on the half / quarter / reg test inputs as before; spread 0.045 ns"
+2026-12-26-derivative-closing-trial-c1,closing stage reading all sessions first (not committed),5_5 closing stage on run H2's 5_4_eco,2349 x 1565,124,61208,not recorded,not recorded,not recorded,not recorded,-0.036 (round 2 reading),not recorded,not recorded,"4 delay cells for 4 misses, each at its pin; the cell at u_cal_table A_ADDR[4] sharpened the pin's slew and raised the SRAM's hold time from 0.217 to 0.309 ns; stopped in round 2"
+2026-12-26-derivative-closing-trial-c2,cells ahead of a single-load buffer (not committed),5_5 closing stage on run H2's 5_4_eco,2349 x 1565,124,61208,not recorded,not recorded,not recorded,not recorded,-0.039 (round 2 reading),not recorded,not recorded,"round 1 mended its 4 pins; its route shortened the untouched wire ahead of u_transpose0 A_DIN[14] (+0.026 to -0.039 ns); stopped in round 2's route"
+2026-12-26-derivative-closing-trial-c3,d903a53,5_5 closing stage on run H2's 5_4_eco,2349 x 1565,124,61208,not recorded,not recorded,not recorded,not recorded,+0.011 (round 3 reading),not recorded,not recorded,"three rounds, 5 delay cells for 5 misses, one each; round 3 found nothing below +0.010 ns; 51 minutes beside other runs"
+2026-12-26-release-2-0-first-signoff,7459399 to 5_4_eco and d903a53 after it,6_final from an empty build folder (run J) and whole sign-off (run J1),2349 x 1565,124,61208,not recorded,not recorded,-0.235,-0.329,+0.010,not recorded,not run,"stages to 5_4_eco in 115.5 minutes at eight threads; SIGNOFF not reached: slack (u_gridder add_written -0.235 ns at the slow corner) and electrical (slew 2.640 ns against 2.507 ns on the net of u_column_pass/_197_) failed, and the run was stopped at 19:26; every project check passed"
+2026-12-26-release-2-0,7459399 to 5_4_eco and e0f0fec after it,6_final from an empty build folder (run J); whole sign-off with --record and with --release; every project check and the views (run J2),2349 x 1565,124,61208,1.035 (routed),53.0,+0.081,0,+0.010,not reported by the incremental router,0,"SIGNOFF PASS baghlan_bf124, 29 checks recorded with the extra DRC rules, and 30 with --release; closing stage: 1 delay cell taken out for setup, 1 slew net buffered, 2 delay cells for 2 hold misses in two rounds; recovery from datapath_reset_n +1.986 ns; shift insertion 2.692 ns; power 67.62 mW against 71.5; views built, read back and self-tested; divider-phase at the fast corner failed on its clock-delay comparison (0.051 ns against its 0.050 ns tolerance), every other project check passed"

@@ -18,19 +18,19 @@ baghlan_bf,wire_length_um,3.26167e+06
 baghlan_bf124,bench_beams_per_image,124
 baghlan_bf124,bench_image_cycles,256
 baghlan_bf124,bench_latency_cycles,838
-baghlan_bf124,cell_area_um2,1.04198e+06
+baghlan_bf124,cell_area_um2,1.03521e+06
 baghlan_bf124,core_area_um2,3.67618e+06
 baghlan_bf124,die_area_um2,3.88282e+06
 baghlan_bf124,excepted_endpoints,672
 baghlan_bf124,exceptions,12
-baghlan_bf124,hold_slack_ns,0.0114
+baghlan_bf124,hold_slack_ns,0.010085
 baghlan_bf124,max_delays_ns,6.944
 baghlan_bf124,period_ns,6.944
-baghlan_bf124,power_mw,67.5987
-baghlan_bf124,setup_slack_ns,0.046219
+baghlan_bf124,power_mw,67.6242
+baghlan_bf124,setup_slack_ns,0.080616
 baghlan_bf124,synth_cells,65874
 baghlan_bf124,timed_endpoints,42442
-baghlan_bf124,wire_length_um,3.42509e+06
+baghlan_bf124,wire_length_um,3.41903e+06
 baghlan_bf_power,bench_beams_per_image,96
 baghlan_bf_power,bench_image_cycles,256
 baghlan_bf_power,bench_latency_cycles,782

@@ -8,10 +8,12 @@ bilinear interpolation, giving 8+8-bit beams. It runs on a 144 MHz core clock
 with on-block divide-by-2 and divide-by-4 clocks for its antenna and beam
 ports and an asynchronous 25 MHz register port, and it is signed off flat as
 one level, `baghlan_bf`, with ten kit SRAMs. Releases 1.x carry 96 beam
-slots. A derivative at 124 beam slots, level `baghlan_bf124`, has its own
-outline and is in its first full pass towards release 2.0.
+slots. Release 2.0, the derivative at 124 beam slots (level
+`baghlan_bf124`), has its own outline and is signed off beside them.
 
 ![Routed layout of release 1.2, core 2310 x 1540 um](runs/routed_release_1_2.png)
+
+![Routed layout of release 2.0, core 2349 x 1565 um](runs/routed_release_2_0.png)
 
 ## Status
 
@@ -28,15 +30,20 @@ three configurations, baghlan_bf (release 1.0), baghlan_bf_resync (release
 1.1) and baghlan_bf_power (release 1.2), and every project check passed on
 all three databases.
 
-The derivative at 124 beam slots, baghlan_bf124, has release 1.1's function
-on an outline of its own, 2349.12 by 1564.92 um of core at 52% from its trial
-placement. Its first full pass from an empty build folder (run H, commit
-fd77b49) missed hold at the fast corner by 0.007 ns on one SRAM address pin.
-A closing stage on sign-off's parasitics mends that class, and on the same
-build folder (run H2, commit 3ce8752) `signoff run signoff/baghlan_bf124.toml`
-gave SIGNOFF PASS with 29 checks and every project check passed (run record
-"Derivative first full pass, 2026-12-26"). It is not a release: its outline
-has not joined its limits, and its closure, views and release run follow.
+Release 2.0 is the derivative at 124 beam slots, baghlan_bf124: release
+1.1's function on an outline of its own, 2400.00 by 1617.84 um of die
+(3.883 mm2, the outline in its locked limits). Its flow and configuration are
+those of commit e0f0fec. Run J built it with `make signoff-124 THREADS=8
+SIGNOFF_FLAGS=--record` in a clean clone from an empty build folder, its
+stages up to 5_4_eco at commit 7459399, whose stage keys are e0f0fec's, and
+the closing stage and sign-off at e0f0fec (run J2, run record "Release 2.0 of
+the 124-beam derivative, 2026-12-26"). On its final database `signoff run signoff/baghlan_bf124.toml` gave SIGNOFF
+PASS with 29 checks and `--release` gave SIGNOFF PASS with 30, and the nine
+hand-off views were built, read back and self-tested. Two items stay open
+before its hand-off: no single run has gone from an empty folder to sign-off
+at e0f0fec, and the divider-phase simulation at the fast corner read the
+core tree probe's clock 0.051 ns later than the timer, 1 ps over the check's
+own tolerance, while every divider and port case passed.
 
 The release notes, [doc/releases.rst](doc/releases.rst), give each release's
 change, commit, run and known weaknesses, and the derivative's.
@@ -73,22 +80,25 @@ same commit's first build on the working build folder.
 | TopMetal2 | none in the layout | 0 shapes | 0 shapes |
 | four-state reset, scan shift, divider phase | pass | pass; 8 chains, 6,430 flops, 3 lockup latches; 10 pulses and 16 pairs at zero delay and with slow and fast SDF | pass, the same cases |
 
-The derivative's figures, from run H2 (the closing stage and sign-off on the
-database that run H built from an empty folder):
+Release 2.0 beside the derivative's first full pass (run H2), each from its
+run:
 
-| target | specification or goal | derivative, baghlan_bf124 (run H2) |
-|---|---|---|
-| image time, latency, beams per image | at most 256, at most 900, at least 124 | 256.00, 838, 124 (BEAMS = 124) |
-| bench, mutants, coverage | all pass; 26 of 30 and 14 of 20; 90% | 17 of 17, gate simulation 24 of 24; 28 of 30 and 20 of 20; 99.8% and 99.1% |
-| cells at the first synthesis | at most 124,000 | 61,208 without buffers and ties |
-| outline | 52% at about 1.5:1; die area goal 3.883 mm2 | core 2349.12 x 1564.92 um, 52.0% placed, 53.2% routed |
-| setup and hold, every mode and corner | met | +0.046 ns (func, slow), +0.011 ns (fast, both modes) |
-| power, workload, typical corner | goal at most 71.5 mW | 67.60 mW, 16.77 mW in the clock |
-| insertion delay from the port | at most 3.0 ns | 2.813 ns (clk_core, func, slow); 2.926 ns in shift mode |
-| skew within a domain, at crossing registers | at most 0.6 ns | 0.491 / 0.306 / 0.231 ns (clk_core, slow / typical / fast); crossings 0.228 ns at most |
-| crossings between clk_core and the divided clocks | met, no multicycle | worst setup +0.892 ns, worst hold +0.316 ns |
-| routing, antennas, DRC, LVS, static drop | clean; 3% | clean; 0.17% |
-| four-state reset, scan shift, divider phase, TopMetal2 | pass | pass; 8 chains, 6,878 flops, 3 lockup latches; 0 TopMetal2 shapes |
+| target | specification or goal | derivative, run H2 | release 2.0, run J2 |
+|---|---|---|---|
+| image time, latency, beams per image | at most 256, at most 900, at least 124 | 256.00, 838, 124 (BEAMS = 124) | 256.00, 838, 124 |
+| bench, mutants, coverage | all pass; 26 of 30 and 14 of 20; 90% | 17 of 17, gate simulation 24 of 24; 28 of 30 and 20 of 20; 99.8% and 99.1% | 17 of 17, gate simulation 24 of 24; 28 of 30 and 20 of 20; 99.8% and 99.1% |
+| cells at the first synthesis | at most 124,000 | 61,208 without buffers and ties | 61,208 (the same synthesis) |
+| outline | die area at most 3.883 mm2 (locked); 52% at about 1.5:1 | core 2349.12 x 1564.92 um, 53.2% routed | the same outline, 53.0% routed |
+| setup and hold, every mode and corner | met | +0.046 ns (func, slow), +0.011 ns (fast, both modes) | +0.081 ns (func, slow), +0.010 ns (fast, both modes) |
+| power, workload, typical corner | goal at most 71.5 mW | 67.60 mW, 16.77 mW in the clock | 67.62 mW, 16.80 mW in the clock |
+| insertion delay from the port | at most 3.0 ns | 2.813 ns (clk_core, func, slow); 2.926 ns in shift mode | 2.802 ns; 2.692 ns in shift mode |
+| skew within a domain, at crossing registers | at most 0.6 ns | 0.491 / 0.306 / 0.231 ns (clk_core, slow / typical / fast); crossings 0.228 ns at most | 0.522 / 0.327 / 0.256 ns; crossings 0.219 ns at most |
+| spread of the four trees' means in shift mode | none set | 0.194 / 0.028 / 0.038 ns | 0.210 / 0.037 / 0.032 ns |
+| crossings between clk_core and the divided clocks | met, no multicycle | worst setup +0.892 ns, worst hold +0.316 ns | worst setup +2.079 ns (clk_core to clk_quarter, slow), worst hold +0.116 ns (half tree to core tree, shift, fast) |
+| routing, antennas, DRC, LVS, static drop | clean; 3% per rail | clean; 0.17% | clean, DRC with the extra rules (density not checked); VDD 0.19%, VSS 0.15% |
+| four-state reset, scan shift, TopMetal2 | pass | pass; 8 chains, 6,878 flops, 3 lockup latches; 0 TopMetal2 shapes | pass; the same chains; 0 TopMetal2 shapes |
+| divider phase, zero delay and SDF at the slow and fast corners | pass | pass | every case passes; the fast corner's core probe reads 0.051 ns against the check's 0.050 ns tolerance, so the check fails |
+| hand-off views, read back and self-tested | built and read back | not built | 9 views built, read back and self-tested (`make d124-views-selftest`) |
 
 The records behind these figures are in [runs/](runs/): the table of runs in
 runs/runs.csv, every configuration's sign-off figures in runs/signoff.csv,
@@ -103,9 +113,9 @@ on the routed database, release 1.1's resynchronization ECO, release 1.2's
 power ECO, the hand-off views, the hand-written pin order, and the project's
 own checks.
 
-The derivative's specification section, its review rows, its bench and
-cases, its flow and its first full pass have landed, and its known
-weaknesses are in the release notes. Nothing stands in signoff/pending. Release 1.2 raises the worst hold from
+Release 2.0's closure, views and release run have landed, with the two
+open items given under Status and its known weaknesses in the release notes.
+Nothing stands in signoff/pending. Release 1.2 raises the worst hold from
 +0.009 to +0.023 ns, because a smaller leaf delays the launching register of
 release 1.1's worst hold path. The known weaknesses of every release, and
 what release 1.2 leaves open (the buf_16 inside the clk_core tree, a faster
@@ -143,9 +153,9 @@ signoff/baghlan_bf124.toml --only lock,design,bench` (`make d124-bench`),
 its flow through detailed placement with the same timing, floorplan and
 chain checks (`make d124-ci-flow`) and `signoff run --early` on its placed
 database (`make d124-early`).
-From a clean clone of commit 81c3032 with an empty HOME, both parts passed in
-17.9 minutes at four threads each on an idle machine (21.7 minutes at 3ce8752
-with the derivative's sign-off, run H2, running beside them).
+From a clean clone of commit e0f0fec with an empty HOME, both parts passed in
+16.9 minutes at four threads each, beside release 2.0's sign-off runs (18.9
+minutes at d903a53 beside its flow).
 
 Each release builds on the one before:
 
@@ -156,7 +166,8 @@ Each release builds on the one before:
 | `make power-final` | release 1.2: the leaf sizes probed and chosen in every mode and corner, the resize on release 1.1's database, routing, timing on sign-off's parasitics (flow/baghlan_bf/power.mk) | build/baghlan_bf_power |
 | `make signoff` | all three, `signoff run` on each configuration while the next release is built, then the project's checks on all three databases side by side; fails if any of them failed | build/signoff |
 | `make views` | the hand-off views from release 1.2's database, each read back (`VIEWS_BUILD=build/baghlan_bf_resync` for release 1.1's) | build/baghlan_bf_power/views |
-| `make signoff-124` | the derivative from an empty build folder to GDS, then `signoff run signoff/baghlan_bf124.toml` and the project's checks on its database side by side; fails if either failed | build/baghlan_bf124, build/signoff, build/checks_124 |
+| `make signoff-124` | release 2.0 from an empty build folder to GDS, then `signoff run signoff/baghlan_bf124.toml` and the project's checks on its database side by side; fails if either failed | build/baghlan_bf124, build/signoff, build/checks_124 |
+| `make d124-views` | release 2.0's hand-off views from its final database, each read back, its Liberty models with arcs for the antenna and beam ports; `make d124-views-selftest` damages each and expects its read-back to fail | build/baghlan_bf124/views |
 | `make power-breakdown` | power by group, unit and cell, and the slack of the cells that have a smaller size, from a sign-off run's workload activity (`BREAKDOWN_OF=baghlan_bf_power` for release 1.2) | build/baghlan_bf_resync/breakdown |
 
 `SIGNOFF_FLAGS=--record` records the configurations' figures in
