@@ -226,4 +226,4 @@ At 8a31249, which changes no flow file of e0f0fec, ``make final eco-final
 power-final THREADS=8`` on the working build folder, which holds run G's
 three databases, ran no flow tool: all 25 stage keys of releases 1.0 to 1.2
 equal run G's, and the final databases keep their MD5 (7b0be178...,
-692e92e2..., 9f6471b6...). The same held at 1f48d61 and d903a53.
+692e92e2..., 9f6471b6...). The same held at 1f48d61.
