@@ -33,7 +33,7 @@ How the run went
      - 1f48d61
      - the closing stage with a setup step on flow/lib/eco_hold.tcl, which
        stopped with RSZ-0074 in repair_design
-   * - 19:44
+   * - 19:41
      - e0f0fec
      - the closing stage with its own setup step (eco_setup.tcl), 6_final,
        then sign-off and the project's checks side by side (J2)
@@ -78,7 +78,8 @@ The grid buffer's address pin that the removed cell had served was left at
 gave it and u_cal_table A_ADDR[4] one dlygate4sd1 each.
 
 A run from an empty folder at 1f48d61 (run K) was started at 19:27 and
-stopped at 19:40 when that commit's closing stage was found to fail. No run
+stopped during placement, once that commit's closing stage had been seen to
+fail. No run
 has gone from an empty folder to sign-off in one command at e0f0fec.
 
 Sign-off of run J2
