@@ -78,7 +78,7 @@ The grid buffer's address pin that the removed cell had served was left at
 gave it and u_cal_table A_ADDR[4] one dlygate4sd1 each.
 
 A run from an empty folder at 1f48d61 (run K) was started at 19:27 and
-stopped during placement, once that commit's closing stage had been seen to
+stopped in its clock tree stage, once that commit's closing stage had been seen to
 fail. No run
 has gone from an empty folder to sign-off in one command at e0f0fec.
 
