@@ -202,9 +202,44 @@ the net. The core tree's probe read 0.042 ns over the timer at the fast
 corner in run H2 and 0.039 ns at the slow corner here, and the other four
 probes read 0.009 to 0.025 ns under it. The miss is 0.001 ns over the
 tolerance and says nothing against the divider, but the check stands failed,
-and its tolerance has not been changed. The offset that the rewrite adds on
-each probe's path could be computed from the SDF and taken out before the
-comparison; that has not been done.
+and its tolerance has not been changed.
+
+scripts/sdf_wire_offset.py walks a probe's clock path back through the SDF
+that the check wrote and sums, at each stage, the net's largest wire delay
+less the probe path's own, which is what the rewrite adds. Its output, on
+run J2's SDF files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe, corner
+     - simulated less timer
+     - extra wire delay from the rewrite
+     - difference
+   * - core, u_tracker table_read_data[10], fast
+     - +0.051 ns
+     - 0.065 ns (18 stages)
+     - -0.014 ns
+   * - core, slow
+     - +0.039 ns
+     - 0.066 ns
+     - -0.027 ns
+   * - half, u_antenna_input ant_ready, fast
+     - -0.012 ns
+     - 0.004 ns
+     - -0.016 ns
+   * - quarter, u_beam_output beam_valid, fast
+     - -0.009 ns
+     - 0.005 ns
+     - -0.014 ns
+
+The core probe's path crosses two wide nets, wire26187 (0.026 ns under its
+largest load's wire) and clkbuf_4_0_0_core_clock_regs (0.024 ns), where the
+half and quarter probes' paths cross almost none. With the rewrite's extra
+delay taken out, every probe at the fast corner sits 0.014 to 0.016 ns under
+the timer. The check still compares without that correction, so it fails;
+folding the offset into its comparison is left for a later change of the
+check, with its self-test.
 
 Views
 -----
