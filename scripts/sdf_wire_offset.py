@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Extra wire delay that the divider-phase check's SDF rewrite puts on a probe's clock path.
-
-The rewrite (checks/netlist/icarus_sdf.py) adds each net's largest wire delay to the cell that
-drives it, so a load whose own wire is shorter arrives later in simulation than in the timer.
-This walks the probe's clock path back through buffers, clock gates and the root multiplexer's
-A0 input in the SDF that OpenSTA wrote, and sums largest less own wire delay at each stage.
-
-    python3 scripts/sdf_wire_offset.py CORNER.sdf 'u_tracker\\/table_read_data\\[10\\]\\$_DFF_P_/CLK'
-"""
+"""Extra wire delay that the divider-phase check's SDF rewrite puts on a probe's clock path."""
 import re
 import sys
 
@@ -22,7 +14,7 @@ def late(text):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: sdf_wire_offset.py SDF PROBE_PIN")
+        sys.exit("usage: sdf_wire_offset.py SDF PROBE_PIN (as written in the SDF, escapes included)")
     sdf, probe = sys.argv[1:]
     driver_of = {}
     largest = {}
@@ -42,6 +34,9 @@ def main():
     if probe not in driver_of:
         sys.exit(f"{probe} is not a load of any INTERCONNECT entry in {sdf}")
 
+    # The rewrite (checks/netlist/icarus_sdf.py) adds each net's largest wire delay to its driver,
+    # so each stage of the path gains that less its own wire. The walk goes back through buffers,
+    # clock gates and the root multiplexer's A0 input.
     pin = probe
     total = 0.0
     stages = 0
