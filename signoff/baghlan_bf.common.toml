@@ -1,4 +1,4 @@
-# Sign-off settings that release 1.0 and the release 1.1 ECO share: modes, macros, scan, crossings
+# Sign-off settings that every release shares: modes, macros, scan, crossings
 
 [[mode]]
 name = "func"
@@ -34,23 +34,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 mode = "func"
 
 # Crossings
-# The register handshake: request and done are levels through two-stage synchronizers, and the
-# address, write data and read data are held while the handshake is open.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control_registers.access_done", "u_register_port.access_request"]
-reason = "request and done levels of the register handshake, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_port.access_address", "u_register_port.access_write", "u_register_port.access_write_data"]
-reason = "held on clk_reg from the request until the done level returns; the core takes them behind u_request_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control_registers.access_read_data"]
-to = ["u_register_port.reg_rdata"]
-reason = "held on clk_core while the done level is high; the port takes it behind u_done_sync"
+# The register handshake's crossings are in signoff/baghlan_bf.register_1_0.toml for releases 1.0 to
+# 1.2 and in signoff/baghlan_bf.register.toml for the mended handshake.
 
 [[crossing]]
 scheme = "reset"

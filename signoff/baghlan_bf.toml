@@ -1,5 +1,5 @@
 # Sign-off configuration of baghlan_bf, flat
-include = ["signoff/baghlan_bf.limits.toml", "signoff/baghlan_bf.sources.toml", "signoff/baghlan_bf.common.toml"]
+include = ["signoff/baghlan_bf.limits.toml", "signoff/baghlan_bf.sources.toml", "signoff/baghlan_bf.common.toml", "signoff/baghlan_bf.register_1_0.toml"]
 design = "design.json"
 patience = 4
 

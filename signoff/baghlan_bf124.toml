@@ -1,5 +1,5 @@
 # Sign-off configuration of the 124-beam derivative, flat
-include = ["signoff/baghlan_bf124.limits.toml", "signoff/baghlan_bf124.sources.toml", "signoff/baghlan_bf.common.toml"]
+include = ["signoff/baghlan_bf124.limits.toml", "signoff/baghlan_bf124.sources.toml", "signoff/baghlan_bf.common.toml", "signoff/baghlan_bf.register.toml"]
 design = "designs/baghlan_bf124.json"
 patience = 4
 

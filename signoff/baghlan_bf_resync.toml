@@ -1,5 +1,5 @@
 # Sign-off configuration of release 1.1, the resynchronization ECO on release 1.0's database
-include = ["signoff/baghlan_bf.limits.toml", "signoff/baghlan_bf.sources.toml", "signoff/baghlan_bf.common.toml"]
+include = ["signoff/baghlan_bf.limits.toml", "signoff/baghlan_bf.sources.toml", "signoff/baghlan_bf.common.toml", "signoff/baghlan_bf.register_1_0.toml"]
 design = "designs/baghlan_bf_resync.json"
 patience = 4
 

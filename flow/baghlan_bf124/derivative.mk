@@ -1,5 +1,5 @@
 # Derivative at 124 beam slots, baghlan_bf124, included by the Makefile
-# Its sources are a copy of rtl/ and tb/ with release 1.1's patches and the derivative's own. Its
+# Its sources are a copy of rtl/ and tb/ with release 1.1's and 1.3's patches and the derivative's own. Its
 # flow is the Makefile's own, run again with DESIGN=baghlan_bf124, so it reads the block files in
 # flow/baghlan_bf124 and builds in build/baghlan_bf124. The 1.x block files and their stage keys
 # stay as they are.
@@ -8,7 +8,7 @@ D124 := baghlan_bf124
 V := $(BUILD)/$(D124)
 D124_FLOW := flow/$(D124)
 D124_RTL_FILES := $(patsubst rtl/%,$(V)/rtl/%,$(patsubst $(V)/rtl/%,rtl/%,$(RTL_FILES)))
-D124_RTL_PATCHES := eco/resync_rtl.patch eco/beams124_rtl.patch
+D124_RTL_PATCHES := eco/resync_rtl.patch eco/beams124_rtl.patch eco/handshake_rtl.patch
 D124_BENCH_PATCHES := eco/resync_bench.patch eco/beams124_bench.patch
 D124_CHECKS := $(BUILD)/checks_124
 D124_MAKE = $(MAKE) --no-print-directory DESIGN=$(D124) FLOW_DIR=$(D124_FLOW) RTL_FILES="$(D124_RTL_FILES)" \

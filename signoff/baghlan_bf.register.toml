@@ -1,0 +1,19 @@
+# Register handshake crossings of the mended handshake (release 1.3 and the derivative)
+# Request, done and the port's echo of the done level are levels through two-stage synchronizers.
+# The held access and the read data change only while the other side cannot take them.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_registers.access_done", "u_register_port.access_request", "u_register_port.access_done_echo"]
+reason = "request, done and done echo levels of the register handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_address", "u_register_port.access_write", "u_register_port.access_write_data"]
+reason = "loaded on clk_reg only where a request level rises after the done level was seen low, and kept by reg_rst_n; the core takes them behind u_request_sync at its start edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_registers.access_read_data"]
+to = ["u_register_port.reg_rdata"]
+reason = "written on clk_core only at a start or a table reply, while the core sees the done echo low, so never while the port may take a done level; the port takes it behind u_done_sync"
