@@ -252,6 +252,7 @@ power-sources: $(B)/2_2_floorplan.odb
 # read 6_final.v. Each has a self-test that feeds it a damaged input.
 include flow/baghlan_bf/resync.mk
 include flow/baghlan_bf/power.mk
+include flow/baghlan_bf/handshake.mk
 include flow/baghlan_bf124/derivative.mk
 include checks/layout.mk
 include checks/pins.mk
