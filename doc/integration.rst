@@ -337,7 +337,7 @@ port at full rate the figures are:
      - 16
      - 2
    * - longest lag that keeps every image within 900 core cycles
-     - 29
+     - 29, or 28 after a lag of 59 that no pause of the input has followed
      - 15, or 14 after a lag of 45 that no pause of the input has followed
    * - longest lag that leaves the block unchanged (ant_ready high, and the
        latency back to its figure without backpressure once the lag is made
@@ -349,18 +349,20 @@ Within the latency row the images stay within the specification's 900 core
 cycles from last sample to last word. Beyond it they are late by 4 core
 cycles per cycle of lag until the lag is made up, and the antenna port is
 not affected. Beyond the last row the block holds the first sample of an
-image, and ant_ready falls at that image boundary (on the derivative from a
-lag of 46, see below). At 128 antennas the antenna port has no idle cycle, so the
-channelizer must then keep every sample that it could not send for as long
-as it runs at full rate.
+image, and ant_ready falls at that image boundary (from a lag of 60 at 96
+beams and 46 on the derivative, see below). At 128 antennas the antenna port
+has no idle cycle, so the channelizer must then keep every sample that it
+could not send for as long as it runs at full rate.
 
-A lag of exactly 45 on the derivative is a case of its own. In the workload
-test case's phase ant_ready stays high, but the block keeps one sample more
-in its input queue for as long as the channelizer sends at full rate, so
-every later image takes 842 core cycles instead of 838. While that lasts, a
-later lag keeps the images within 900 core cycles only up to 14. The first
-pause in the channelizer's samples, or a reset of the datapath, brings the
-latency back to 838. In the other phase a lag of 45 lowers ant_ready.
+A lag of exactly 59 at 96 beams, or 45 on the derivative, is a case of its
+own. In the workload test case's phase ant_ready stays high, but the block
+keeps one sample more in its input queue for as long as the channelizer
+sends at full rate, so once the lag is made up every image takes 4 core
+cycles more (786 instead of 782 at 96 beams, 842 instead of 838 on the
+derivative). While that lasts, a later lag keeps the images within 900 core
+cycles only up to 28 at 96 beams and 14 on the derivative. The first pause
+in the channelizer's samples, or a reset of the datapath, brings the latency
+back. In the other phase such a lag lowers ant_ready.
 
 For example, a detection block that holds beam_ready low for 8 cycles after
 each image's last word works with releases 1.x, whose port is idle for 16
@@ -401,6 +403,13 @@ ant_first. Register accesses go on during this time, and table accesses
 wait. RESYNC_COUNT counts every pulse that started or restarted such a
 resynchronization, so the host clears the counters after start-up.
 
+From the edge that samples a disagreeing pulse until the datapath reset
+three core edges later, both ports still run in the old divider phase, so a
+sample or word can be taken at an edge that the neighbors no longer have.
+Such samples and words belong to the dropped images, but the image in flight
+can reach the detection block with a word missing or without its beam_first,
+so the detection block must discard words until the next beam_first.
+
 Pulses may come at any spacing. From release 1.1 a pulse in the first three
 cycles of a resynchronization, or a disagreeing one later in it, starts the
 12 cycles again, so the block always comes out in the phase of the last
@@ -427,8 +436,8 @@ synchronizer on clk_reg. In test mode both act at once, without a clock.
    * - rst_n, functional mode
      - 8 clk_core cycles (55.6 ns), with clk_core running
      - everything on clk_core, clk_half and clk_quarter, the dividers (held
-       in phase 3), the written flags, swap state, counters and
-       configuration
+       in phase 3), the written flags, pending swaps and the active table
+       sets (both return to set 0), counters and configuration
      - the table contents and the clk_reg side
    * - rst_n, test mode
      - 8 rising edges of test_clk (320 ns)

@@ -210,16 +210,17 @@ Antenna port
 ~~~~~~~~~~~~
 
 A sample is taken at a rising clk_half edge when ant_valid and ant_ready are
-both high. ant_ready is a register. It falls only between images: when the
-block holds the first sample of an image because the image store or the grid
-buffer it needs is not yet free. With beam_ready high and images no closer
-than 256 core cycles, ant_ready stays high once the port is open. It also
-stays high while the beam port's lag stays within the limit that Beam port
-gives.
+both high. ant_ready is a register. It falls only when the gridder holds the
+first sample of an image because the image store or the grid buffer it needs
+is not yet free, after the port has taken up to four samples of that image.
+With beam_ready high and images no closer than 256 core cycles, ant_ready
+stays high once the port is open. It also stays high while the beam port's
+lag stays within the limit that Beam port gives.
 
 The port is closed (ant_ready low) while the core is in reset, until the
-first div_sync after a reset, and during a resynchronization. After it opens,
-samples are taken and discarded until one with ant_first.
+first div_sync after a reset, and in a resynchronization from its datapath
+reset on. After it opens, samples are taken and discarded until one with
+ant_first.
 
 Beam port
 ~~~~~~~~~
@@ -228,7 +229,7 @@ A word is taken at a rising clk_quarter edge when beam_valid and beam_ready
 are both high. beam_valid, beam_first, beam_sample_start and beam_data are
 registers and hold until the word is taken. beam_ready may be low for any
 length of time. No word is lost or repeated, and the block throttles the
-antenna port only between images.
+antenna port only while the gridder holds the first sample of an image.
 
 Without backpressure the block offers the BEAMS / 2 words of an image in
 consecutive clk_quarter cycles and leaves the port idle for the rest of the
@@ -239,10 +240,10 @@ cycle of the port takes one cycle off the lag. Every cycle of lag adds 4 core
 cycles to the latency that the specification gives. A lag longer than the
 last row allows makes the block hold the first sample of an image, and
 ant_ready then falls at that image boundary, except in the case of a lag of
-45 on the derivative described below. Lapses that come before the lag is
-gone add to it. The figures hold with the antenna port at full rate (128
-antennas, an image every 256 core cycles) and differ with BEAMS, so the
-releases 1.0 to 1.2 column holds only at 96 beams.
+59 at 96 beams or 45 on the derivative, described below. Lapses that come
+before the lag is gone add to it. The figures hold with the antenna port at
+full rate (128 antennas, an image every 256 core cycles) and differ with
+BEAMS, so the releases 1.0 to 1.2 column holds only at 96 beams.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +265,7 @@ releases 1.0 to 1.2 column holds only at 96 beams.
      - 16
      - 2
    * - longest lag that keeps every image within 900 core cycles
-     - 29
+     - 29, or 28 after a lag of 59 that no pause of the input has followed
      - 15, or 14 after a lag of 45 that no pause of the input has followed
    * - longest lag that leaves the block unchanged (ant_ready high, and the
        latency back to its figure without backpressure once the lag is made
@@ -277,15 +278,17 @@ makes that image take 80 core cycles more than without backpressure and each
 later image 8 fewer than the one before, so the third image after it is back
 within 900 core cycles and the tenth has no lag left.
 
-A lag of exactly 45 on the derivative makes the block hold the first sample
-of an image for 2 core cycles. When the last sample of an image falls on a
-clk_half edge that is not a clk_quarter edge, as in the workload test case,
-ant_ready stays high, but the sample queue keeps one sample more for as long
-as the antenna port runs at full rate. Every
-later image then takes 842 core cycles instead of 838, and a later lag keeps
-the images within 900 core cycles only up to 14. The latency returns to 838
-after a pause of the antenna input or a reset of the datapath. In the other
-phase a lag of 45 lowers ant_ready at the image boundary.
+A lag of exactly 59 at 96 beams, or 45 on the derivative, makes the block
+hold the first sample of an image for 2 core cycles. When the last sample of
+an image falls on a clk_half edge that is not a clk_quarter edge, as in the
+workload test case, ant_ready stays high, but the sample queue keeps one
+sample more for as long as the antenna port runs at full rate. Once the lag
+is made up, every image takes 4 core cycles more than without backpressure
+(786 instead of 782 at 96 beams, 842 instead of 838 on the derivative), and
+a later lag keeps the images within 900 core cycles only up to 28 at 96
+beams and 14 on the derivative. The latency returns to its figure after a
+pause of the antenna input or a reset of the datapath. In the other phase
+such a lag lowers ant_ready at the image boundary.
 
 Register port
 ~~~~~~~~~~~~~
@@ -329,7 +332,8 @@ writes. Fields not listed read as zero.
      - STATUS
      - read
      - [0] cal_swap_pending, [1] beam_swap_pending, [2] active calibration
-       set, [3] active beam set, [4] time_saturated, [5] synchronized
+       set, [3] active beam set, [4] time_saturated (high while n is
+       2^24 - 1), [5] synchronized
    * - 0x004
      - IMAGE_COUNT
      - read
@@ -423,7 +427,8 @@ Where requests meet
    * - sample time count
      - a host write of SAMPLE_TIME in the cycle in which the tracker advances
        or restarts n
-     - The written value is kept and the advance is lost. Each image's beam
+     - The written value is kept and the advance is lost, and the image whose
+       stream starts in that cycle uses the written value. Each image's beam
        stream uses the n it finds when the stream starts, so a write in
        mid-stream applies from the next image.
    * - register port
@@ -435,8 +440,19 @@ Where requests meet
        has been released and the core has seen the previous request end.
    * - antenna port
      - samples during reset, before div_sync or during a resynchronization
-     - ant_ready is low. No sample is taken.
+     - ant_ready is low and no sample is taken (in a resynchronization, from
+       its datapath reset on). From the edge that samples a disagreeing
+       div_sync until the datapath reset (edges 0 to 3 of the
+       specification's resynchronization steps), both ports still run in the
+       old divider phase, so a sample or word can be taken at an edge that
+       the neighbors no longer have. Such samples belong to images that the
+       resynchronization drops.
    * - beam port
      - words during reset or a resynchronization
-     - beam_valid is low. Words of images in flight are dropped, and the
-       next image after the port opens starts with beam_first.
+     - beam_valid is low (in a resynchronization, from its datapath reset
+       on). Before that a word can still be taken in the old divider phase (see
+       the antenna port above), so the image in flight can reach the
+       detection block with a word missing or without its beam_first, and
+       the detection block must discard words until the next beam_first.
+       Words of images in flight are dropped, and the next image after the
+       port opens starts with beam_first.

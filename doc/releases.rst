@@ -108,9 +108,6 @@ Known weaknesses of release 2.0:
   model.
 * The workload's power window includes the table loads at its start, so the
   images come 561 core cycles apart on average, not 256.
-* By the specification's own sum a lag of 59 cycles at 96 beams would step
-  the latency by 4 core cycles as a lag of 45 does at 124. It has not been
-  simulated on releases 1.x.
 * The floorplan asks for a supply ring on Metal5 and TopMetal1, and the
   layout holds only its TopMetal1 sides, as in releases 1.x.
 * Release 1.1's weaknesses below hold for release 2.0 too, and its two

@@ -228,12 +228,14 @@ beam-table swap, and increases by one at every later channel-0 image. The
 host can also write n through SAMPLE_TIME, and the first channel-0 image after
 a reset keeps the written value. An armed flag makes this work. rst_n clears
 it, the first channel-0 image sets it (taking a pending beam swap if there is
-one), and from then on each channel-0 image either takes a pending swap and
-restarts n at zero or advances n. A write of SAMPLE_TIME leaves the flag as
-it is, and a resynchronization keeps both n and the flag, so the first
-channel-0 image after it advances n. It
-saturates at 2^24 - 1 (268 s) and sets the STATUS bit ``time_saturated``, so
-the host must swap in a fresh table before then.
+one, which restarts n at zero even after a SAMPLE_TIME write), and from then
+on each channel-0 image either takes a pending swap and restarts n at zero or
+advances n. A write of SAMPLE_TIME leaves the flag as it is, and a
+resynchronization keeps both n and the flag, so the first channel-0 image
+after it advances n. The count saturates at 2^24 - 1 (268 s), so the host
+must swap in a fresh table before then. The STATUS bit ``time_saturated`` is
+high while n is 2^24 - 1, so a beam swap that restarts n, or a SAMPLE_TIME
+write of a lower value, clears it.
 
 Tables and swaps
 ----------------
@@ -618,7 +620,8 @@ resets the clk_reg domain. A resynchronization resets the datapath only.
      - keeps
    * - rst_n
      - everything on clk_core, clk_half and clk_quarter, the dividers (held in
-       phase 3), the written flags, swap state, counters and configuration
+       phase 3), the written flags, pending swaps and the active table sets
+       (both return to set 0), counters and configuration
      - table contents, the clk_reg side
    * - resynchronization
      - the datapath: antenna input, gridder, flags, passes, image store,
