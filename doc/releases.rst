@@ -46,7 +46,7 @@ Against the first full pass (run H2, run record "Derivative first full pass,
 * The bench's backpressure run covers the other phase, in which each image's
   last sample falls on a clk_quarter edge, with lapses of 44, 15 and 45
   cycles (the specification, Backpressure at 124 beams).
-* The Liberty models of the views carry arcs for the ant_ and beam_ ports
+* The Liberty models of the views carry arcs for the antenna and beam ports
   against clk_core at the divided clock's edge (the integration notes,
   views).
 

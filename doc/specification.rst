@@ -317,7 +317,8 @@ sample queue, a four-entry queue on clk_core. ant_ready is a register. It is
 high when the port is open and the queue can take two more samples, because a
 sample may already be on its way when ready falls. The queue holds samples
 only while the gridder waits at an image boundary, so ant_ready falls only
-between images.
+while the gridder holds the first sample of an image, once the queue has taken
+up to four samples of that image.
 
 The port is open once the core is out of reset and a div_sync has been taken
 (see Clocks). While it is closed ant_ready is low.
@@ -449,7 +450,8 @@ when the image store can take every image already between the gridder and the
 interpolator, so no pass ever waits in mid-image. When beam_ready stays low,
 the output buffer fills, the tracker's stream pauses, the image store fills,
 and the gridder holds the first sample of the next image. The queue then
-fills and ant_ready falls, between images.
+fills and ant_ready falls, after the queue has taken up to four samples of
+that image.
 
 Images that arrive closer than 256 core cycles apart (short images, or fewer
 antennas sent back to back) are held back by the release rule of the grid
@@ -1159,7 +1161,7 @@ and at most 898 after the second.
 
 In the other phase the slot comes 4 cycles late at a lag of 45, the gridder
 waits two lookup cycles and ant_ready falls. From 46 on it falls in either
-phase at the start of image n+4, between images, as in releases 1.x once the
+phase at the start of image n+4, at its first samples, as in releases 1.x once the
 output buffer and the image store are full.
 
 The backpressure run of the derivative's bench checks both phases. It sends
