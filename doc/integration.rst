@@ -446,7 +446,8 @@ synchronizer on clk_reg. In test mode both act at once, without a clock.
    * - reg_rst_n
      - 3 clk_reg cycles (120 ns), with clk_reg running
      - the register port on clk_reg
-     - everything on clk_core
+     - the held access (address, write flag and data) and everything on
+       clk_core
 
 The minimum of rst_n covers the two synchronizer stages, one cycle in which
 the table enables fall, one to reset the core and one full clk_quarter
@@ -458,10 +459,15 @@ What a reset of one side does to the other:
 
 * rst_n alone. The register port keeps its state. A request waiting for the
   core is served once the core is out of reset, and reg_ack rises only after
-  that. The antenna and beam ports stay closed until the next div_sync.
-* reg_rst_n alone. reg_ack falls. The core finishes the access it has, and
-  the port takes no new request before the fifth clk_reg edge after
-  reg_rst_n rises.
+  that. An access in flight is answered once, and a read returns a value that
+  the register held before or after the reset. A register write in flight
+  may or may not be in effect afterwards, so the host writes its registers
+  again after a core reset. A table write in flight is in effect. The antenna
+  and beam ports stay closed until the next div_sync.
+* reg_rst_n alone. reg_ack falls. An access in flight is performed once, as
+  the host gave it, or not at all, without reg_ack, and the next access is
+  answered with its own result. The port takes no new request before the
+  fifth clk_reg edge after reg_rst_n rises.
 
 No port accepts a transfer while the logic behind it is in reset. ant_ready
 and beam_valid are low, and reg_ack does not rise.

@@ -438,6 +438,16 @@ Where requests meet
      - a request while reg_rst_n is low
      - Nothing is acknowledged. The block takes the request once reg_rst_n
        has been released and the core has seen the previous request end.
+   * - register port
+     - rst_n while an access is in flight
+     - reg_ack rises once, with one value that the register held before or
+       after the reset for a read. A table write is in effect afterwards. A
+       register write may or may not be, and reg_ack does not tell which, so
+       the host writes its registers again after a core reset.
+   * - register port
+     - reg_rst_n while an access is in flight
+     - The access gets no reg_ack. It is performed once, as the host gave it,
+       or not at all, and the next access is answered with its own result.
    * - antenna port
      - samples during reset, before div_sync or during a resynchronization
      - ant_ready is low and no sample is taken (in a resynchronization, from

@@ -441,6 +441,14 @@ core cycle, or waits for a free table cycle, and returns read data that
 register_port holds until the host drops its request. The register map is in
 the interface specification.
 
+The port also returns its own view of the done level, one clk_reg cycle late,
+as the done echo through a third synchronizer, and the core counts the request
+as absent while it sees the echo high. The echo rises as the port takes the
+done level and falls only after the request level has fallen, so the core
+writes the read data only while the port cannot take it. The held address,
+write flag and write data have no reset and change only where the port raises
+a new request level.
+
 Backpressure
 ------------
 
@@ -653,13 +661,30 @@ port.
 What a reset of one domain does to the other:
 
 * rst_n alone. The clk_reg side keeps its state. A request that is waiting
-  for the core stays waiting and is served once the core is out of reset. An
-  access that the core had performed but not yet reported is performed again
-  after the reset, on the freshly reset registers, which gives the same
-  result because every register write sets a state rather than toggling it.
+  for the core stays waiting and is served once the core is out of reset. The
+  core's echo synchronizer resets high, so the core starts no access until it
+  has seen the echo low, and by then the port can no longer take a done level
+  from before the reset. Either the port took that done level, with the read
+  data of the access before the reset, or it still waits, and the core
+  performs the access again on the freshly reset registers. A read in flight
+  therefore returns one value that the register held, before or after the
+  reset. A table write in flight is in effect after the reset, since rst_n
+  keeps the tables. A register write in flight may or may not be in effect:
+  the reset undoes it when the port took the done level first, and it is
+  performed again otherwise. reg_ack does not tell which, so the host writes
+  its registers again after a core reset. Performing an access twice is
+  harmless, because every register write sets a state rather than toggling
+  it.
 * reg_rst_n alone. reg_ack falls and the request level to the core falls. The
-  core finishes the access it has, if any, and drops its done level. The port
-  takes no new request until the core's done level has been seen low.
+  core finishes an access that it has started and drops its done level. A
+  table access that is still waiting for its table cycle when the core sees
+  the request level low is performed without a done level, so it never
+  answers a later request. The held address, write flag and write data keep
+  their values through the reset, so an access that the core still starts on
+  the cut request is performed as the host gave it. The port takes no new
+  request until the core's done level has been seen low. An access cut by
+  reg_rst_n is thus performed once or not at all, and the host gets no
+  reg_ack for it.
 * Resynchronization alone. Register accesses go on. Table accesses wait while
   the tables are quieted.
 
