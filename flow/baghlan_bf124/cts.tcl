@@ -19,6 +19,23 @@ estimate_parasitics -placement
 # Timing repair
 repair_timing -setup -setup_margin $setup_margin
 
+# The SRAM read registers sit FIRM at the row ends beside their macros, and repair_timing sizes
+# them up in place. One that now reaches past the end of its row is left to the legalizer, since
+# detailed_placement moves no FIRM cell and check_placement then fails.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM"} continue
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$box yMin] != [$row_box yMin] || [$box xMin] < [$row_box xMin] || [$box xMin] >= [$row_box xMax]} continue
+        if {[$box xMax] > [$row_box xMax]} {
+            $inst setPlacementStatus PLACED
+            puts "past the end of [$row getName] after sizing, legalized: [$inst getName]"
+        }
+    }
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -29,7 +46,6 @@ report_tns -digits 3
 # Trunk rule
 create_ndr -name clock_trunk -width [list $cts_trunk_layers $cts_rule_width] \
     -spacing [list $cts_trunk_layers $cts_rule_spacing]
-set block [ord::get_db_block]
 set rule [$block findNonDefaultRule clock_trunk]
 set trunks 0
 foreach net [$block getNets] {
