@@ -267,20 +267,22 @@ check-selftest: check-layout-selftest check-pins-selftest check-netlist-selftest
 
 # Whole sign-off, then the project's own checks
 # Release 1.0's database is built first. Its sign-off then runs while the release 1.1 ECO is built
-# on it, and release 1.1's sign-off while the release 1.2 power ECO is built on release 1.1. The
-# project's checks then run on all three databases side by side, whatever the verdicts. Release 1.0 fails the
-# divider-phase pairs of pulses, the fault that release 1.1 mends, so its database runs the single
-# pulses only. make fails if any of them failed. SIGNOFF_FLAGS=--record records the figures in
-# runs/signoff.csv.
-SIGNOFF_RUNS := $(DESIGN) $(ECO) $(POWER) project-checks eco-checks power-checks
+# on it, release 1.1's sign-off while the release 1.2 power ECO is built on release 1.1, and so on
+# to release 1.3's handshake ECO. The project's checks then run on all four databases side by side,
+# whatever the verdicts. Release 1.0 fails the divider-phase pairs of pulses, the fault that
+# release 1.1 mends, so its database runs the single pulses only. make fails if any of them failed.
+# SIGNOFF_FLAGS=--record records the figures in runs/signoff.csv.
+SIGNOFF_RUNS := $(DESIGN) $(ECO) $(POWER) $(HANDSHAKE) project-checks eco-checks power-checks handshake-checks
 
 signoff: $(B)/6_final.odb $(B)/6_final.gds
-	$(MAKE) -j3 signoff-release-1.0 eco-signoff power-signoff
+	$(MAKE) -j4 signoff-release-1.0 eco-signoff power-signoff handshake-signoff
 	{ $(MAKE) -k -j3 project-checks DIVIDER_CASES=single > $(BUILD)/signoff/project-checks.log 2>&1; \
 		echo $$? > $(BUILD)/signoff/project-checks.status; } & \
 	{ $(MAKE) -k eco-checks > $(BUILD)/signoff/eco-checks.log 2>&1; echo $$? > $(BUILD)/signoff/eco-checks.status; } & \
 	{ $(MAKE) -k power-checks > $(BUILD)/signoff/power-checks.log 2>&1; echo $$? > $(BUILD)/signoff/power-checks.status; } & \
-	wait; cat $(BUILD)/signoff/project-checks.log $(BUILD)/signoff/eco-checks.log $(BUILD)/signoff/power-checks.log
+	{ $(MAKE) -k handshake-checks > $(BUILD)/signoff/handshake-checks.log 2>&1; echo $$? > $(BUILD)/signoff/handshake-checks.status; } & \
+	wait; cat $(BUILD)/signoff/project-checks.log $(BUILD)/signoff/eco-checks.log $(BUILD)/signoff/power-checks.log \
+		$(BUILD)/signoff/handshake-checks.log
 	@for run in $(SIGNOFF_RUNS); do echo "$$run: exit $$(cat $(BUILD)/signoff/$$run.status)"; done
 	@exit $$(cat $(foreach run,$(SIGNOFF_RUNS),$(BUILD)/signoff/$(run).status) | sort -n | tail -1)
 
@@ -315,7 +317,7 @@ ci:
 		cat $(BUILD)/ci-derivative.log; echo "ci-release: exit $$status"; echo "ci-derivative: exit $$(cat $(BUILD)/ci-derivative.status)"; \
 		test $$status -eq 0 && test "$$(cat $(BUILD)/ci-derivative.status)" = 0
 
-ci-release: model-test function eco-function bench ci-flow early check-layout-selftest check-pins-selftest
+ci-release: model-test function eco-function handshake-function bench ci-flow early check-layout-selftest check-pins-selftest
 
 ci-derivative: d124-bench d124-ci-flow d124-early
 
