@@ -117,12 +117,12 @@
 @@ -1,5 +1,6 @@
  // Request/acknowledge register port on clk_reg, handing each access to the core by a four-phase
 -// handshake with held address and data.
-+// handshake with held address and data. The port echoes its own view of the core's done level
-+// back to the core, which starts no access while that echo is high.
++// handshake with held address and data. The port echoes its view of the core's done level back to
++// the core, which starts no access while that echo is high.
  module register_port (
      input  logic        reg_clock,
      input  logic        reg_reset_n,
-@@ -14,10 +15,12 @@
+@@ -14,10 +15,13 @@
      output logic [11:0] access_address,
      output logic [31:0] access_write_data,
      input  logic        access_done,
@@ -131,28 +131,32 @@
  );
  
      logic done_seen;
++    logic done_level;
 +    logic take_request;
  
      // The done level counts as high after a reset until the core has been seen to drop it, so a
      // reset in mid-access never starts a new one while the core still finishes the old.
-@@ -31,13 +34,24 @@
+@@ -31,27 +35,49 @@
          .data_out (done_seen)
      );
  
-+    // Done echo
-+    // It follows done_seen one cycle late, so it falls after the request level has fallen. Until
-+    // the core sees it low, a done level from before a core reset may still be taken here, and the
-+    // core must not rewrite the read data.
++    // Done level and echo
++    // The handshake uses the synchronized done level one cycle late. The echo rises with the
++    // synchronizer's output and falls a cycle after the handshake's view, so the core sees it high
++    // from a cycle before the port can take the read data until a cycle after the request level
++    // has fallen. While the core sees it high, it writes no read data and starts no access.
 +    always_ff @(posedge reg_clock or negedge reg_reset_n) begin
 +        if (!reg_reset_n) begin
++            done_level <= 1'b1;
 +            access_done_echo <= 1'b1;
 +        end else begin
-+            access_done_echo <= done_seen;
++            done_level <= done_seen;
++            access_done_echo <= done_seen | done_level;
 +        end
 +    end
 +
      // Handshake
-+    assign take_request = !access_request && !reg_ack && reg_req && !done_seen;
++    assign take_request = !access_request && !reg_ack && reg_req && !done_level;
 +
      always_ff @(posedge reg_clock or negedge reg_reset_n) begin
          if (!reg_reset_n) begin
@@ -163,8 +167,15 @@
              reg_ack <= 1'b0;
              reg_rdata <= 32'd0;
          end else if (access_request) begin
-@@ -50,8 +64,16 @@
-             if (!reg_req && !done_seen) begin
+-            if (done_seen) begin
++            if (done_level) begin
+                 access_request <= 1'b0;
+                 reg_ack <= 1'b1;
+                 reg_rdata <= access_read_data;
+             end
+         end else if (reg_ack) begin
+-            if (!reg_req && !done_seen) begin
++            if (!reg_req && !done_level) begin
                  reg_ack <= 1'b0;
              end
 -        end else if (reg_req && !done_seen) begin
