@@ -1,14 +1,15 @@
 # Release 1.3 ECO on the release 1.2 database: the register handshake across a reset of one side
 # The gates and registers below are the patched register_port and control_registers:
 #   held access       RESET_B of the 45 address, write and write data registers tied high
-#   done echo         register on clk_reg, reset high, D = done_seen (stored inverted, as Yosys
-#                     maps a register that resets high)
-#   u_echo_sync       two registers on clk_core, reset high, stored inverted
+#   done_level        register on clk_reg, reset high, D = done_seen, driving every load of done_seen
+#   done echo         register on clk_reg, reset high, D = done_seen | done_level
+#   u_echo_sync       two registers on clk_core, reset high
 #   request_live      request_seen & ~echo_seen, on the net that request_seen drove
 #   request_dropped   register, D = reply_dropped = table_wait & ~(request_live & ~request_dropped)
 #   access_done D     old D & ~reply_dropped
-# The four registers are scan flops, stitched into the chain behind the synchronizer they sit beside. No
-# start cell moves, and the new cells take free sites beside their anchors.
+# Registers that reset high are stored inverted, as Yosys maps them. The five registers are scan
+# flops, stitched into the chain behind the synchronizer they sit beside. No start cell moves, and
+# the new cells take free sites beside their anchors.
 source [file join [file dirname [info script]] .. lib open.tcl]
 
 read_db $::env(ECO_IN)
@@ -131,14 +132,38 @@ proc stitch_after {anchor registers} {
     move_pin [lindex $next 0] SCD $scan_in
 }
 
-# Done echo on clk_reg
+# Done level and echo on clk_reg
+# done_level follows the synchronizer's output one cycle late and takes over every load of
+# done_seen, through the inverter that drove it. The echo register takes done_seen | done_level.
+# Both are stored inverted, as the synchronizer's own last stage is.
 set done_seen_n [pin_net $done_sync Q]
+set done_seen_net [[ord::get_db_block] findNet u_register_port/done_seen]
+if {$done_seen_net eq "NULL"} {
+    error "net u_register_port/done_seen not found"
+}
+set done_seen_driver ""
+foreach iterm [$done_seen_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set done_seen_driver [$iterm getInst]
+    }
+}
+if {$done_seen_driver eq "" || ![string match sg13g2_inv_* [[$done_seen_driver getMaster] getName]] ||
+    [pin_net $done_seen_driver A] ne $done_seen_n} {
+    error "done_seen is not driven by an inverter of the synchronizer's output"
+}
+set done_level_n [new_net u_register_port/done_level_n]
+set echo_next_n [new_net u_register_port/eco_echo_next_n]
 set echo_n [new_net u_register_port/access_done_echo_n]
+set done_level [add_cell {u_register_port/done_level$_DFF_PN1_} sg13g2_sdfrbpq_1 $done_sync [list \
+    CLK [pin_net $done_sync CLK] RESET_B [pin_net $done_sync RESET_B] D $done_seen_n Q $done_level_n]]
+move_pin $done_seen_driver A $done_level_n
+add_cell u_register_port/eco_echo_next sg13g2_and2_1 $done_sync [list \
+    A $done_seen_n B $done_level_n X $echo_next_n]
 # The echo runs about 270 um north to the core's synchronizer, so its register takes the stronger
 # drive.
 set echo [add_cell {u_register_port/access_done_echo$_DFF_PN1_} sg13g2_sdfrbpq_2 $done_sync [list \
-    CLK [pin_net $done_sync CLK] RESET_B [pin_net $done_sync RESET_B] D $done_seen_n Q $echo_n]]
-stitch_after $done_sync [list $echo]
+    CLK [pin_net $done_sync CLK] RESET_B [pin_net $done_sync RESET_B] D $echo_next_n Q $echo_n]]
+stitch_after $done_sync [list $done_level $echo]
 
 # Echo synchronizer on clk_core
 set core_clock [pin_net $request_sync CLK]
