@@ -441,11 +441,13 @@ core cycle, or waits for a free table cycle, and returns read data that
 register_port holds until the host drops its request. The register map is in
 the interface specification.
 
-The port also returns its own view of the done level, one clk_reg cycle late,
-as the done echo through a third synchronizer, and the core counts the request
-as absent while it sees the echo high. The echo rises as the port takes the
-done level and falls only after the request level has fallen, so the core
-writes the read data only while the port cannot take it. The held address,
+The port's handshake acts on the synchronized done level one clk_reg cycle
+late. The port returns a done echo to the core through a third synchronizer,
+and the core counts the request as absent while it sees the echo high. The
+echo rises with the synchronizer's output and falls one cycle after the
+handshake's view, so it rises a cycle before the port can take the read data
+and falls a cycle after the port has dropped its request level. The core
+therefore writes the read data only while the port cannot take it. The held address,
 write flag and write data have no reset and change only where the port raises
 a new request level.
 
