@@ -43,7 +43,8 @@ $(addprefix check-netlist-selftest-,$(SELFTEST_CASES)): check-netlist-selftest-%
 	python3 checks/netlist/selftest.py --case $* --netlist $(NETLIST) --out $(NETLIST_CHECKS)/selftest \
 		--report $(NETLIST_CHECKS)/selftest/$*.txt
 
-# The timed run on an SDF whose clock buffers have no delay, and on a netlist without div_sync
+# The timed run on damaged SDFs (clock buffers without delay, the core probe's wire made longer or
+# taken out) and on a netlist without div_sync
 check-divider-phase-selftest:
 	python3 checks/netlist/divider_phase_selftest.py --netlist $(NETLIST) --odb $(DIVIDER_ODB) --spef $(DIVIDER_SPEF) \
 		--threads $(DIVIDER_THREADS) --out $(NETLIST_CHECKS)/selftest/divider-phase-sdf \

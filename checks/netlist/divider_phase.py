@@ -47,8 +47,9 @@ PAIR_PREFIX = "double_"
 CASE_GROUPS = ("all", "single", "double")
 
 # SDF runs
-# Cells go into parts of 512 for the annotator (see icarus_sdf). A measured clock delay may differ
-# from the timer's by the wire delays that the rewrite moves or drops.
+# Cells go into parts of 512 for the annotator (see icarus_sdf). The rewrite delays every load of a
+# net by its largest wire and drops the wires from input ports, so the measured clock delay at each
+# probe is compared with the timer's after what the rewrite changed on its path is taken off.
 CORNERS = ("slow", "fast")
 PART_SIZE = 512
 ARRIVAL_TOLERANCE = 0.05
@@ -183,8 +184,9 @@ def main():
         releases = release_pins(check, netlist)
         settings = []
         arrivals = {}
+        extras = {}
         if args.corner:
-            sources, image = timed_build(check, args, netlist, pins, releases, out, settings, arrivals)
+            sources, image = timed_build(check, args, netlist, pins, releases, out, settings, arrivals, extras)
         else:
             sources = [here / "divider_phase_tb.v", netlist_path, *check.models(out / "models")]
             for probe, pin in [*pins.items(), *releases.items()]:
@@ -202,7 +204,7 @@ def main():
             check.compile(sources, image, out / "compile.log", include=out)
         text = check.simulate(image, out / "simulation.log", ("P", "D", "M", "G", "B", "S", "L", "R"),
                               timeout=SDF_TIME_LIMIT if args.corner else 1200, arguments=[f"+cases={args.cases}"])
-        return judge(check, text, out, netlist_path, pins, arrivals, args.corner, args.cases)
+        return judge(check, text, out, netlist_path, pins, arrivals, extras, args.corner, args.cases)
 
     check.finish(body)
 
@@ -213,7 +215,7 @@ def write_settings(path, settings):
     path.write_text("".join(f"`define {names.get(key, key.upper())} {value}\n" for key, value in settings))
 
 
-def timed_build(check, args, netlist, pins, releases, out, settings, arrivals):
+def timed_build(check, args, netlist, pins, releases, out, settings, arrivals, extras):
     """SDF of the corner, rewritten for Icarus, and the netlist in parts."""
     here = Path(__file__).resolve().parent
     if args.sdf:
@@ -248,6 +250,14 @@ def timed_build(check, args, netlist, pins, releases, out, settings, arrivals):
                f"net they drive (largest {summary['wire_max']:.3f} ns, largest spread between the loads of one "
                f"net {summary['spread_max']:.3f} ns), {summary['port_wires']} wires from input ports dropped "
                f"(largest {summary['port_wire_max']:.3f} ns)")
+
+    # Wire delay added on each probe's clock path
+    for probe, pin in pins.items():
+        try:
+            extras[pin], stages = icarus_sdf.added_wire(summary["delays"], pin)
+        except icarus_sdf.SdfError as error:
+            check.fail(f"the clock path of {pin} could not be walked in the SDF: {error}")
+        (out / f"{probe}_clock_path.txt").write_text("\n".join(stages) + "\n")
 
     for probe, pin in [*pins.items(), *releases.items()]:
         instance, pin_name = pin.rsplit("/", 1)
@@ -314,7 +324,7 @@ def timed_compile(check, sources, image, out):
                f"and hold are judged by the timer alone")
 
 
-def judge(check, text, out, netlist_path, pins, arrivals, corner, group="all"):
+def judge(check, text, out, netlist_path, pins, arrivals, extras, corner, group="all"):
     levels = {}
     sampled = []
     marks = {}
@@ -507,19 +517,25 @@ def judge(check, text, out, netlist_path, pins, arrivals, corner, group="all"):
             continue
         value = statistics.median(measured)
         timer = arrivals.get((pin, clocks[probe]))
+        extra = extras.get(pin)
         if corner:
             if timer is None:
                 check.fail(f"no arrival of {clocks[probe]} at {pin} from the timer")
-            if abs(value - timer) > ARRIVAL_TOLERANCE:
-                misses.append(f"clock delay at {pin} {value:.3f} ns in simulation, {timer:.3f} ns from the timer")
-        delay_rows.append((probe, pin, value, timer))
+            if extra is None:
+                check.fail(f"no wire delay from the SDF rewrite known for {pin}")
+            if abs(value - extra - timer) > ARRIVAL_TOLERANCE:
+                misses.append(f"clock delay at {pin} {value:.3f} ns in simulation, {value - extra:.3f} ns without "
+                              f"the {extra:.3f} ns that the SDF rewrite adds, {timer:.3f} ns from the timer")
+        delay_rows.append((probe, pin, value, extra, timer))
 
     # Report
     mode = f"SDF delays of the {corner} corner" if corner else "zero delay (0.05 ns register and SRAM outputs, 0.02 ns dividers, no SDF)"
     check.info(f"netlist {netlist_path}, {mode}, {last} core edges")
-    check.info(f"{'probe':<12} {'pin':<52} {'simulated ns':>12} {'timer ns':>9}")
-    for probe, pin, value, timer in delay_rows:
-        check.info(f"{probe:<12} {pin:<52} {value:>12.3f} {('-' if timer is None else f'{timer:.3f}'):>9}")
+    check.info(f"{'probe':<12} {'pin':<52} {'simulated ns':>12} {'extra ns':>9} {'corrected ns':>12} {'timer ns':>9}")
+    for probe, pin, value, extra, timer in delay_rows:
+        figure = lambda number: "-" if number is None else f"{number:.3f}"
+        corrected = None if extra is None else value - extra
+        check.info(f"{probe:<12} {pin:<52} {value:>12.3f} {figure(extra):>9} {figure(corrected):>12} {figure(timer):>9}")
     for start, pulse, length in closed_rows:
         check.info(f"rst_n sampled low at edge {start}: ant_ready and beam_valid judged low on the {length} edges "
                    f"from {start + CLOSE_EDGES} to the pulse at {pulse}")

@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 import divider_phase
+import icarus_sdf
 from netlist import CheckFailed, Check, Netlist
 from selftest import sync_cut
 
@@ -14,7 +15,7 @@ HERE = Path(__file__).resolve().parent
 
 
 # Damage, one kind per case
-def clock_buffers_zero(sdf, target):
+def clock_buffers_zero(sdf, target, pins):
     """Every clock tree buffer of the SDF at zero delay, as if its entries had not been annotated."""
     text = Path(sdf).read_text()
     count = 0
@@ -31,11 +32,53 @@ def clock_buffers_zero(sdf, target):
     return f"the delays of {count} clock buffers (clkbuf_*) set to zero in the SDF"
 
 
-# The clock delays are measured before the first pair, so the clock case runs the single pulses
-# alone. A netlist that fails the pairs, as release 1.0 does, would otherwise hide its reason.
+def probe_wire(lines, pin):
+    """Line and match of the one INTERCONNECT entry that ends at pin."""
+    found = []
+    for index, line in enumerate(lines):
+        match = icarus_sdf.ENTRY.match(line)
+        load = icarus_sdf.PIN.match(match.group(3)) if match and match.group(1) == "INTERCONNECT" else None
+        if load and f"{icarus_sdf.plain(load.group(1))}/{load.group(2)}" == pin:
+            found.append((index, match))
+    if len(found) != 1:
+        raise CheckFailed(f"{len(found)} INTERCONNECT entries end at {pin}, expected one")
+    return found[0]
+
+
+# The core probe's own wire is made longer while the timer's arrival stays. Whether or not that
+# wire becomes the largest of its net, the corrected delay rises by exactly the added amount,
+# three times the tolerance.
+ADDED_WIRE = 3 * divider_phase.ARRIVAL_TOLERANCE
+
+
+def probe_wire_longer(sdf, target, pins):
+    lines = Path(sdf).read_text().splitlines(keepends=True)
+    index, match = probe_wire(lines, pins["core"])
+    values = re.sub(r"\d+\.\d+", lambda number: f"{float(number.group(0)) + ADDED_WIRE:.4f}", match.group(4))
+    lines[index] = lines[index][:match.start(4)] + values + lines[index][match.end(4):]
+    Path(target).write_text("".join(lines))
+    return f"{ADDED_WIRE:.3f} ns added to the wire to {pins['core']} in the SDF, the arrivals kept"
+
+
+def probe_wire_dropped(sdf, target, pins):
+    lines = Path(sdf).read_text().splitlines(keepends=True)
+    index, match = probe_wire(lines, pins["core"])
+    del lines[index]
+    Path(target).write_text("".join(lines))
+    return f"the wire to {pins['core']} taken out of the SDF"
+
+
+# The clock delays are measured before the first pair, so the clock cases run the single pulses
+# alone. A netlist that fails the pairs, as release 1.0 does, would otherwise hide their reason.
+# {core} stands for the core probe's pin.
+CLOCK_MISS = (r"^FAIL divider-phase-\w+: .*clock delay at {} -?\d+\.\d+ ns in simulation, -?\d+\.\d+ ns without "
+              r"the -?\d+\.\d+ ns that the SDF rewrite adds, -?\d+\.\d+ ns from the timer")
 CASES = {
-    "sdf-clock": ("single", r"^FAIL divider-phase-\w+: .*clock delay at \S+ \d+\.\d+ ns in simulation, \d+\.\d+ ns from the timer"),
-    "sdf-sync-cut": ("all", r"^FAIL divider-phase-\w+: \d+ misses, first: \w+: (phase \d at edge|ant_ready did not rise)"),
+    "sdf-clock": ("single", clock_buffers_zero, CLOCK_MISS.format(r"\S+")),
+    "sdf-probe-wire": ("single", probe_wire_longer, CLOCK_MISS.format("{core}")),
+    "sdf-probe-unwired": ("single", probe_wire_dropped,
+                          r"^FAIL divider-phase-\w+: the clock path of {core} could not be walked in the SDF: 0 wires reach"),
+    "sdf-sync-cut": ("all", None, r"^FAIL divider-phase-\w+: \d+ misses, first: \w+: (phase \d at edge|ant_ready did not rise)"),
 }
 
 
@@ -59,15 +102,16 @@ def main():
         sdf, arrivals = divider_phase.write_sdf(check, args.odb, args.spef, args.corner, pins, out / "sdf", args.threads)
 
         failed = []
-        for case, (group, expected) in CASES.items():
+        for case, (group, damage, expected) in CASES.items():
+            expected = expected.format(core=re.escape(pins["core"]))
             folder = out / case
             folder.mkdir(parents=True, exist_ok=True)
             damaged_netlist = netlist_path
             damaged_sdf = sdf
             try:
-                if case == "sdf-clock":
+                if damage:
                     damaged_sdf = folder / "damaged.sdf"
-                    what = clock_buffers_zero(sdf, damaged_sdf)
+                    what = damage(sdf, damaged_sdf, pins)
                 else:
                     damaged_netlist = folder / "damaged.v"
                     text, what = sync_cut(netlist_path.read_text(), netlist)

@@ -8,7 +8,7 @@
 import re
 from pathlib import Path
 
-from netlist import output_pins
+from netlist import is_flop, output_pins
 
 ENTRY = re.compile(r"^\s*\((IOPATH|INTERCONNECT)\s+(\S+)\s+(\S+)\s+(.*?)\)+\s*$")
 VALUE = re.compile(r"\(([^()]*)\)")
@@ -39,12 +39,17 @@ def merge(table, key, rise, fall):
     table[key] = (pick(old_rise, rise), pick(old_fall, fall))
 
 
-def rewrite(source, target, part_of=None):
-    """Writes the Icarus subset of source to target, each instance in its part, and returns figures."""
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read(source):
+    """Cells, IOPATHs and wires of an SDF, each delay at the late value of its triple."""
     design = None
     instance = None
     in_check = 0
     wires = {}
+    loads = {}
     spread = {}
     cells = []
     cell_paths = None
@@ -86,19 +91,33 @@ def rewrite(source, target, part_of=None):
             raise SdfError(f"{source}:{number}: {error}: {text[:120]}")
         if kind == "INTERCONNECT":
             driver = PIN.match(start)
-            if not driver:
+            driver = (plain(driver.group(1)), driver.group(2)) if driver else (None, start)
+            load = PIN.match(end)
+            load = (plain(load.group(1)), load.group(2)) if load else (None, end)
+            loads.setdefault(load, []).append((driver, rise, fall))
+            if driver[0] is None:
                 port_wires.append(max(value for value in (rise, fall) if value is not None))
                 continue
-            merge(wires, driver.groups(), rise, fall)
-            load = max(value for value in (rise, fall) if value is not None)
-            low, high = spread.get(driver.groups(), (load, load))
-            spread[driver.groups()] = (min(low, load), max(high, load))
+            merge(wires, driver, rise, fall)
+            wire = max(value for value in (rise, fall) if value is not None)
+            low, high = spread.get(driver, (wire, wire))
+            spread[driver] = (min(low, wire), max(high, wire))
         else:
             if cell_paths is None:
                 raise SdfError(f"{source}:{number}: IOPATH outside a cell")
             merge(cell_paths, (start, end), rise, fall)
     if design is None or not cells:
         raise SdfError(f"{source} holds no design or no cells")
+    return {"design": design, "cells": cells, "wires": wires, "loads": loads, "spread": spread,
+            "port_wires": port_wires}
+
+
+def rewrite(source, target, part_of=None):
+    """Writes the Icarus subset of source to target, each instance in its part, and returns figures
+    with what was read."""
+    delays = read(source)
+    design, cells, wires, spread, port_wires = (delays[key] for key in
+                                                ("design", "cells", "wires", "spread", "port_wires"))
 
     # One IOPATH per arc, with the driven net's wire delay added. Icarus takes no bit of a bus
     # in an IOPATH, so the bits of a macro's output bus share their latest delay.
@@ -109,7 +128,7 @@ def rewrite(source, target, part_of=None):
     for celltype, name, paths in cells:
         arcs = {}
         for (start, end), (rise, fall) in paths.items():
-            wire = wires.get((name, end))
+            wire = wires.get((plain(name), end))
             if wire:
                 folded += 1
                 rise = None if rise is None else rise + (wire[0] or 0.0)
@@ -118,13 +137,12 @@ def rewrite(source, target, part_of=None):
         if not arcs:
             continue
         instance = name
-        plain = re.sub(r"\\(.)", r"\1", name)
-        annotated.add(plain)
+        annotated.add(plain(name))
         if part_of is not None:
-            if plain not in part_of:
-                missing.append(plain)
+            if plain(name) not in part_of:
+                missing.append(plain(name))
                 continue
-            instance = f"{part_of[plain]}/{name}"
+            instance = f"{part_of[plain(name)]}/{name}"
         lines += [" (CELL", f'  (CELLTYPE "{celltype}")', f"  (INSTANCE {instance})", "  (DELAY", "   (ABSOLUTE"]
         for (start, end), (rise, fall) in arcs.items():
             triple = lambda value: "(0.0:0.0:0.0)" if value is None else f"({value:.4f}:{value:.4f}:{value:.4f})"
@@ -143,7 +161,77 @@ def rewrite(source, target, part_of=None):
         "port_wire_max": max(port_wires, default=0.0),
         "wire_max": max((high for low, high in spread.values()), default=0.0),
         "spread_max": max((high - low for low, high in spread.values()), default=0.0),
+        "delays": delays,
     }
+
+
+# Wire delay that the rewrite adds on a clock path
+# Each net on the path gains its largest wire less the wire to the path's own load, and the wire
+# from an input port is lost. The walk goes back through the input that carries the clock in
+# functional mode (A0 of a root mux) and needs every driver and wire, so a gap is an error.
+CLOCK_INPUTS = {"sg13g2_buf": "A", "sg13g2_dlygate": "A", "sg13g2_inv": "A", "sg13g2_mux2": "A0",
+                "sg13g2_slgcp": "CLK", "sg13g2_lgcp": "CLK"}
+LONGEST_PATH = 200
+
+
+def added_wire(delays, pin):
+    """Delay that the rewrite adds at a pin (instance/pin, as the netlist names it) on the clock's
+    rising edge there, and the stages of the walk as text."""
+    # Rise values, because the bench times the probe's rising edge, each at the late value of its
+    # triple as the rewrite keeps it. An inverter turns the sense, and a register's output follows
+    # the rising edge at its CLK.
+    kinds = {plain(name): (celltype, paths) for celltype, name, paths in delays["cells"]}
+    sense = 0
+    total = 0.0
+    stages = []
+
+    def through(instance, output):
+        nonlocal sense
+        celltype, paths = kinds.get(instance, ("", {}))
+        if is_flop(celltype):
+            name = "CLK"
+            sense = 0
+        else:
+            name = next((pin for prefix, pin in CLOCK_INPUTS.items() if celltype.startswith(prefix)), None)
+            sense = 1 - sense if celltype.startswith("sg13g2_inv") else sense
+        if name is None:
+            raise SdfError(f"no clock input known for {instance} ({celltype or 'not in the SDF'})")
+        if (name, output) not in paths:
+            raise SdfError(f"no IOPATH from {name} to {output} of {instance}")
+        return (instance, name)
+
+    pin = tuple(pin.rsplit("/", 1))
+    if pin[0] in kinds and pin[1] in output_pins(kinds[pin[0]][0]):
+        largest = delays["wires"].get(pin, (None, None))[sense]
+        if largest is None:
+            raise SdfError(f"no wire delay on the net driven by {'/'.join(pin)}")
+        total += largest
+        stages.append(f"{'/'.join(pin)}: largest wire {largest:.4f} ns, extra {largest:.4f} ns")
+        pin = through(*pin)
+
+    seen = set()
+    while True:
+        if pin in seen or len(seen) > LONGEST_PATH:
+            raise SdfError(f"the clock path loops at {'/'.join(pin)}")
+        seen.add(pin)
+        entries = delays["loads"].get(pin, [])
+        if len(entries) != 1:
+            raise SdfError(f"{len(entries)} wires reach {'/'.join(filter(None, pin))}, expected one")
+        driver, *wire = entries[0]
+        wire = wire[sense]
+        if wire is None:
+            raise SdfError(f"no {('rise', 'fall')[sense]} wire delay to {'/'.join(pin)}")
+
+        # A port's wire is lost, every other net gains
+        if driver[0] is None:
+            total -= wire
+            stages.append(f"{driver[1]} -> {'/'.join(pin)}: wire {wire:.4f} ns from a port, dropped")
+            return total, stages
+        largest = delays["wires"][driver][sense]
+        total += largest - wire
+        stages.append(f"{'/'.join(driver)} -> {'/'.join(pin)}: wire {wire:.4f} ns, largest {largest:.4f} ns, "
+                      f"extra {largest - wire:.4f} ns")
+        pin = through(*driver)
 
 
 # Netlist in parts
