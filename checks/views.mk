@@ -1,10 +1,11 @@
 # Hand-off views for chip integration, each read back once, and their self-test
 
-# The views follow the latest release, 1.2, whose database the power ECO writes.
-# VIEWS_BUILD=build/baghlan_bf_resync gives release 1.1's and VIEWS_BUILD=build/baghlan_bf release 1.0's.
-# The derivative's make d124-views sets VIEWS_BUILD and FLOW_DIR to its own.
-VIEWS_BUILD ?= $(W)
-VIEWS_FINAL ?= make final
+# The views follow the latest release, 1.3, whose database the handshake ECO writes.
+# VIEWS_BUILD=build/baghlan_bf_power gives release 1.2's, build/baghlan_bf_resync release 1.1's and
+# build/baghlan_bf release 1.0's. The derivative's make d124-views sets VIEWS_BUILD and FLOW_DIR to
+# its own.
+VIEWS_BUILD ?= $(H)
+VIEWS_FINAL ?= make handshake-final
 VIEWS_DIR = $(VIEWS_BUILD)/views
 VIEWS_ODB ?= $(VIEWS_BUILD)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_BUILD)/6_final.gds
