@@ -441,13 +441,14 @@ core cycle, or waits for a free table cycle, and returns read data that
 register_port holds until the host drops its request. The register map is in
 the interface specification.
 
-The port's handshake acts on the synchronized done level one clk_reg cycle
-late. The port returns a done echo to the core through a third synchronizer,
-and the core counts the request as absent while it sees the echo high. The
-echo rises with the synchronizer's output and falls one cycle after the
-handshake's view, so it rises a cycle before the port can take the read data
-and falls a cycle after the port has dropped its request level. The core
-therefore writes the read data only while the port cannot take it. The held address,
+The port returns its synchronized done level to the core as the done echo,
+through a third synchronizer, and the core counts the request as absent while
+it sees the echo high or saw it high a cycle before. The echo rises a clk_reg
+cycle before the port can take the read data, so the core writes the read
+data only while the port cannot take it. The port drops its request level at
+the edge where the echo falls after a core reset, and the extra cycle keeps
+the core from taking that request as a new one when the two synchronizers
+resolve the edge a cycle apart. The held address,
 write flag and write data have no reset and change only where the port raises
 a new request level.
 

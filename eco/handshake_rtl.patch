@@ -34,8 +34,8 @@
 +// Each access from register_port is performed at most once per request level: a register access
 +// in the cycle after the request is seen, a table access once the table's owner reports it done.
 +// The done level and read data are then held until the request falls. No access starts while the
-+// port's echo of the done level is high, and a table access whose request fell while it waited
-+// ends without a done level.
++// port's echo of the done level is high or was high a cycle before, and a table access whose
++// request fell while it waited ends without a done level.
  module control_registers #(
      parameter int BEAMS = 128
  ) (
@@ -47,11 +47,12 @@
      output logic [31:0] access_read_data,
      output logic [7:0]  antenna_count,
      output logic [3:0]  requant_shift,
-@@ -58,7 +61,12 @@
+@@ -58,7 +61,13 @@
      localparam logic [7:0]  ID_VERSION = 8'h01;
  
      logic        request_seen;
 +    logic        echo_seen;
++    logic        echo_held;
      logic        table_wait;
 +    logic        request_live;
 +    logic        request_dropped;
@@ -60,13 +61,15 @@
      logic        start;
      logic        cal_access;
      logic        beam_access;
-@@ -80,8 +88,24 @@
+@@ -80,8 +89,26 @@
          .data_out (request_seen)
      );
  
 +    // The echo counts as high after a core reset until it has been seen low. While it is high the
 +    // port may still be taking a done level, from before the reset too, so the request counts as
-+    // absent and the read data stays as it is.
++    // absent and the read data stays as it is. The port drops its request level at the edge where
++    // the echo falls, and the two synchronizers can resolve that edge a cycle apart, so the echo
++    // must also have been low a cycle before.
 +    synchronizer #(
 +        .RESET_VALUE (1'b1),
 +        .ASYNC_RESET (1'b1)
@@ -79,14 +82,14 @@
 +
      // Decode
 -    assign start = request_seen & ~access_done & ~table_wait;
-+    assign request_live = request_seen & ~echo_seen;
++    assign request_live = request_seen & ~echo_seen & ~echo_held;
 +    assign start = request_live & ~access_done & ~table_wait;
 +    assign table_reply = request_live & ~request_dropped;
 +    assign reply_dropped = table_wait & ~table_reply;
      assign cal_access = access_address[11:8] == 4'h1;
      assign beam_access = access_address[11:9] == 3'b001;
      assign register_write = start & access_write & ~cal_access & ~beam_access;
-@@ -137,9 +161,24 @@
+@@ -137,9 +164,26 @@
                  table_wait <= 1'b0;
                  beam_host_request <= 1'b0;
                  access_done <= 1'b1;
@@ -103,12 +106,14 @@
 +        end
 +    end
 +
-+    // Dropped request
++    // Dropped request and held echo
 +    always_ff @(posedge clock or negedge reset_n) begin
 +        if (!reset_n) begin
 +            request_dropped <= 1'b0;
++            echo_held <= 1'b1;
 +        end else begin
 +            request_dropped <= reply_dropped;
++            echo_held <= echo_seen;
          end
      end
  
@@ -122,7 +127,7 @@
  module register_port (
      input  logic        reg_clock,
      input  logic        reg_reset_n,
-@@ -14,10 +15,13 @@
+@@ -14,10 +15,12 @@
      output logic [11:0] access_address,
      output logic [31:0] access_write_data,
      input  logic        access_done,
@@ -131,32 +136,20 @@
  );
  
      logic done_seen;
-+    logic done_level;
 +    logic take_request;
  
      // The done level counts as high after a reset until the core has been seen to drop it, so a
      // reset in mid-access never starts a new one while the core still finishes the old.
-@@ -31,27 +35,49 @@
+@@ -31,13 +34,16 @@
          .data_out (done_seen)
      );
  
-+    // Done level and echo
-+    // The handshake uses the synchronized done level one cycle late. The echo rises with the
-+    // synchronizer's output and falls a cycle after the handshake's view, so the core sees it high
-+    // from a cycle before the port can take the read data until a cycle after the request level
-+    // has fallen. While the core sees it high, it writes no read data and starts no access.
-+    always_ff @(posedge reg_clock or negedge reg_reset_n) begin
-+        if (!reg_reset_n) begin
-+            done_level <= 1'b1;
-+            access_done_echo <= 1'b1;
-+        end else begin
-+            done_level <= done_seen;
-+            access_done_echo <= done_seen | done_level;
-+        end
-+    end
++    // The synchronized done level goes back to the core as the done echo. It rises a cycle before
++    // the handshake can take the read data, and the core writes no read data while it is high.
++    assign access_done_echo = done_seen;
 +
      // Handshake
-+    assign take_request = !access_request && !reg_ack && reg_req && !done_level;
++    assign take_request = !access_request && !reg_ack && reg_req && !done_seen;
 +
      always_ff @(posedge reg_clock or negedge reg_reset_n) begin
          if (!reg_reset_n) begin
@@ -167,15 +160,8 @@
              reg_ack <= 1'b0;
              reg_rdata <= 32'd0;
          end else if (access_request) begin
--            if (done_seen) begin
-+            if (done_level) begin
-                 access_request <= 1'b0;
-                 reg_ack <= 1'b1;
-                 reg_rdata <= access_read_data;
-             end
-         end else if (reg_ack) begin
--            if (!reg_req && !done_seen) begin
-+            if (!reg_req && !done_level) begin
+@@ -50,8 +56,16 @@
+             if (!reg_req && !done_seen) begin
                  reg_ack <= 1'b0;
              end
 -        end else if (reg_req && !done_seen) begin
