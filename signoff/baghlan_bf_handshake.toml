@@ -12,14 +12,14 @@ synth = "build/baghlan_bf_handshake/1_synth.v"
 odb = "build/baghlan_bf_handshake/$odb_stage.odb"
 gds = "build/baghlan_bf_handshake/6_final.gds"
 
-# The ECO adds the done level and done echo registers in register_port, the echo synchronizer and
-# the dropped-request register in control_registers with their gates in free sites, and ties the
-# reset of the held access high. Every start cell keeps its place.
+# The ECO adds a buffer for the done echo in register_port, the echo synchronizer, the held echo
+# and the dropped-request register in control_registers with their gates in free sites, and ties
+# the reset of the held access high. Every start cell keeps its place.
 [frozen]
 start = "build/baghlan_bf_power/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 
-# Size of the change, set before the first ECO run: five scan flops, five gates and three tie cells,
+# Size of the change, set before the first ECO run: four scan flops, five gates and three tie cells,
 # a few hold or slew cells on the touched paths at most, and the nets that gained or lost a pin
 # (the 45 held-access reset pins among them) with the router's neighbors.
 [[goal]]

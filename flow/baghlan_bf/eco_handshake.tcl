@@ -1,15 +1,15 @@
 # Release 1.3 ECO on the release 1.2 database: the register handshake across a reset of one side
 # The gates and registers below are the patched register_port and control_registers:
 #   held access       RESET_B of the 45 address, write and write data registers tied high
-#   done_level        register on clk_reg, reset high, D = done_seen, driving every load of done_seen
-#   done echo         register on clk_reg, reset high, D = done_seen | done_level
+#   done echo         done_seen, the port's synchronizer output, buffered to the core
 #   u_echo_sync       two registers on clk_core, reset high
-#   request_live      request_seen & ~echo_seen, on the net that request_seen drove
+#   echo_held         register on clk_core, reset high, D = echo_seen
+#   request_live      request_seen & ~echo_seen & ~echo_held, on the net that request_seen drove
 #   request_dropped   register, D = reply_dropped = table_wait & ~(request_live & ~request_dropped)
 #   access_done D     old D & ~reply_dropped
-# Registers that reset high are stored inverted, as Yosys maps them. The five registers are scan
-# flops, stitched into the chain behind the synchronizer they sit beside. No start cell moves, and
-# the new cells take free sites beside their anchors.
+# Registers that reset high are stored inverted, as Yosys maps them. The four registers are scan
+# flops, stitched into the chain behind the request synchronizer. No start cell moves, and the new
+# cells take free sites beside their anchors.
 source [file join [file dirname [info script]] .. lib open.tcl]
 
 read_db $::env(ECO_IN)
@@ -132,38 +132,12 @@ proc stitch_after {anchor registers} {
     move_pin [lindex $next 0] SCD $scan_in
 }
 
-# Done level and echo on clk_reg
-# done_level follows the synchronizer's output one cycle late and takes over every load of
-# done_seen, through the inverter that drove it. The echo register takes done_seen | done_level.
-# Both are stored inverted, as the synchronizer's own last stage is.
+# Done echo
+# The synchronizer's last stage holds done_seen inverted, as the core's echo synchronizer stores
+# its stages, and a buffer beside it drives the 270 um to the core.
 set done_seen_n [pin_net $done_sync Q]
-set done_seen_net [[ord::get_db_block] findNet u_register_port/done_seen]
-if {$done_seen_net eq "NULL"} {
-    error "net u_register_port/done_seen not found"
-}
-set done_seen_driver ""
-foreach iterm [$done_seen_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set done_seen_driver [$iterm getInst]
-    }
-}
-if {$done_seen_driver eq "" || ![string match sg13g2_inv_* [[$done_seen_driver getMaster] getName]] ||
-    [pin_net $done_seen_driver A] ne $done_seen_n} {
-    error "done_seen is not driven by an inverter of the synchronizer's output"
-}
-set done_level_n [new_net u_register_port/done_level_n]
-set echo_next_n [new_net u_register_port/eco_echo_next_n]
 set echo_n [new_net u_register_port/access_done_echo_n]
-set done_level [add_cell {u_register_port/done_level$_DFF_PN1_} sg13g2_sdfrbpq_1 $done_sync [list \
-    CLK [pin_net $done_sync CLK] RESET_B [pin_net $done_sync RESET_B] D $done_seen_n Q $done_level_n]]
-move_pin $done_seen_driver A $done_level_n
-add_cell u_register_port/eco_echo_next sg13g2_and2_1 $done_sync [list \
-    A $done_seen_n B $done_level_n X $echo_next_n]
-# The echo runs about 270 um north to the core's synchronizer, so its register takes the stronger
-# drive.
-set echo [add_cell {u_register_port/access_done_echo$_DFF_PN1_} sg13g2_sdfrbpq_2 $done_sync [list \
-    CLK [pin_net $done_sync CLK] RESET_B [pin_net $done_sync RESET_B] D $echo_next_n Q $echo_n]]
-stitch_after $done_sync [list $done_level $echo]
+add_cell u_register_port/eco_done_echo sg13g2_buf_4 $done_sync [list A $done_seen_n X $echo_n]
 
 # Echo synchronizer on clk_core
 set core_clock [pin_net $request_sync CLK]
@@ -174,15 +148,18 @@ set stage1 [add_cell {u_control_registers/u_echo_sync/stage1$_DFF_PN1_} sg13g2_s
     CLK $core_clock RESET_B $core_reset D $echo_n Q $stage1_n]]
 set stage2 [add_cell {u_control_registers/u_echo_sync/data_out$_DFF_PN1_} sg13g2_sdfrbpq_1 $request_sync [list \
     CLK $core_clock RESET_B $core_reset D $stage1_n Q $echo_seen_n]]
+set echo_held_n [new_net u_control_registers/echo_held_n]
+set echo_held [add_cell {u_control_registers/echo_held$_DFF_PN1_} sg13g2_sdfrbpq_1 $request_sync [list \
+    CLK $core_clock RESET_B $core_reset D $echo_seen_n Q $echo_held_n]]
 
-# Dropped request register, chained with the echo synchronizer behind the request synchronizer
+# Dropped request register, chained with the echo registers behind the request synchronizer
 set request_live [pin_net $request_sync Q]
 set done_register_clock [pin_net $done_register CLK]
 set dropped [new_net u_control_registers/request_dropped]
 set reply_dropped [new_net u_control_registers/eco_reply_dropped]
 set dropped_register [add_cell {u_control_registers/request_dropped$_DFF_PN0_} sg13g2_sdfrbpq_1 $done_register [list \
     CLK $done_register_clock RESET_B [pin_net $done_register RESET_B] D $reply_dropped Q $dropped]]
-stitch_after $request_sync [list $stage1 $stage2 $dropped_register]
+stitch_after $request_sync [list $stage1 $stage2 $echo_held $dropped_register]
 
 # Live request
 # The synchronizer's output net keeps its loads and now carries request_live. A scan input on it
@@ -194,8 +171,8 @@ foreach iterm [$request_live getITerms] {
         move_pin [$iterm getInst] SCD $request_seen
     }
 }
-add_cell u_control_registers/eco_request_live sg13g2_and2_1 $request_sync [list \
-    A $request_seen B $echo_seen_n X $request_live]
+add_cell u_control_registers/eco_request_live sg13g2_and3_1 $request_sync [list \
+    A $request_seen B $echo_seen_n C $echo_held_n X $request_live]
 
 # Dropped request and the done level
 set table_wait [pin_net $wait_register Q]
