@@ -4,8 +4,8 @@
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control_registers.access_done", "u_register_port.access_request", "u_register_port.access_done_echo"]
-reason = "request, done and done echo levels of the register handshake, each through a two-stage synchronizer"
+from = ["u_control_registers.access_done", "u_register_port.access_request", "u_register_port.u_done_sync.data_out"]
+reason = "request and done levels of the register handshake, and the port's synchronized done level back to the core as its done echo, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

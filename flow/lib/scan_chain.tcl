@@ -115,8 +115,8 @@ foreach tree [dict keys $trees] {
     }
 }
 
-# A synchronizer's first stage must not end a chain, because scan_out would then be a second
-# load on it, so the last two flops swap.
+# A synchronizer's first stage must not end a segment, because the lockup latch or scan_out that
+# follows would then be a second load on it, so the last two flops swap.
 proc scan_last_fixed {segment} {
     global scan_sync_first
     set flops [lindex $segment 1]
@@ -136,7 +136,7 @@ set lockups 0
 set report {}
 for {set index 0} {$index < $scan_chain_count} {incr index} {
     set segments [lindex $chains $index]
-    set segments [lreplace $segments end end [scan_last_fixed [lindex $segments end]]]
+    set segments [lmap segment $segments {scan_last_fixed $segment}]
 
     set in_port [$block findBTerm "scan_in\[$index\]"]
     set out_port [$block findBTerm "scan_out\[$index\]"]
