@@ -17,7 +17,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The database keeps a bus bit's brackets escaped
+# The database keeps a bus bit's brackets escaped. A new net never takes a new cell's name, since
+# the SPEF's name map holds nets and instances together and sign-off's reader then loses the net.
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} {
@@ -100,7 +101,7 @@ set reset_nets {}
 for {set group 0} {$group < 3} {incr group} {
     set members [lrange $held [expr {$group * 15}] [expr {$group * 15 + 14}]]
     set middle [lindex [lindex $members 7] 1]
-    set tie_net [new_net u_register_port/eco_held_reset_tie_$group]
+    set tie_net [new_net u_register_port/eco_held_reset_high_$group]
     add_cell u_register_port/eco_held_reset_tie_$group sg13g2_tiehi $middle [list L_HI $tie_net]
     foreach member $members {
         set inst [lindex $member 1]
@@ -137,7 +138,7 @@ proc stitch_after {anchor registers} {
 # its stages, and a buffer beside it drives the 270 um to the core.
 set done_seen_n [pin_net $done_sync Q]
 set echo_n [new_net u_register_port/access_done_echo_n]
-add_cell u_register_port/eco_done_echo sg13g2_buf_4 $done_sync [list A $done_seen_n X $echo_n]
+add_cell u_register_port/eco_done_echo_buffer sg13g2_buf_4 $done_sync [list A $done_seen_n X $echo_n]
 
 # Echo synchronizer on clk_core
 set core_clock [pin_net $request_sync CLK]
@@ -171,7 +172,7 @@ foreach iterm [$request_live getITerms] {
         move_pin [$iterm getInst] SCD $request_seen
     }
 }
-add_cell u_control_registers/eco_request_live sg13g2_and3_1 $request_sync [list \
+add_cell u_control_registers/eco_request_live_gate sg13g2_and3_1 $request_sync [list \
     A $request_seen B $echo_seen_n C $echo_held_n X $request_live]
 
 # Dropped request and the done level
@@ -179,12 +180,12 @@ set table_wait [pin_net $wait_register Q]
 set done_next [pin_net $done_register D]
 set reply_n [new_net u_control_registers/eco_table_reply_n]
 set done_next_kept [new_net u_control_registers/eco_done_next]
-add_cell u_control_registers/eco_table_reply sg13g2_nand2b_1 $done_register [list \
+add_cell u_control_registers/eco_table_reply_gate sg13g2_nand2b_1 $done_register [list \
     A_N $dropped B $request_live Y $reply_n]
-add_cell u_control_registers/eco_reply_dropped sg13g2_and2_1 $done_register [list \
+add_cell u_control_registers/eco_reply_dropped_gate sg13g2_and2_1 $done_register [list \
     A $table_wait B $reply_n X $reply_dropped]
 move_pin $done_register D $done_next_kept
-add_cell u_control_registers/eco_done_next sg13g2_nor2b_1 $done_register [list \
+add_cell u_control_registers/eco_done_next_gate sg13g2_nor2b_1 $done_register [list \
     A $reply_dropped B_N $done_next Y $done_next_kept]
 global_connect
 

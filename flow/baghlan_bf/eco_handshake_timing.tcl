@@ -62,7 +62,7 @@ foreach end $ends {
     }
     puts [format "%s: hold %.3f ns, delay cell" [get_full_name $pin] $slack]
     insert_buffer -buffer_cell $eco_delay_cell -load_pins $pin \
-        -buffer_name handshake_hold_${tag}_$mended -net_name handshake_hold_${tag}_$mended
+        -buffer_name handshake_hold_${tag}_$mended -net_name handshake_hold_net_${tag}_$mended
     incr mended
 }
 
