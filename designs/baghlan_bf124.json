@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=backpressure +seed=3",
       "+test=reset_core +seed=5",
-      "+test=reset_reg +seed=7",
+      "+test=reset_reg +seed=7 +then=handshake_reset",
       "+test=reset_min +seed=11",
       "+test=tables",
       "+test=framing",

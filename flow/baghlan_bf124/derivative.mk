@@ -9,7 +9,7 @@ V := $(BUILD)/$(D124)
 D124_FLOW := flow/$(D124)
 D124_RTL_FILES := $(patsubst rtl/%,$(V)/rtl/%,$(patsubst $(V)/rtl/%,rtl/%,$(RTL_FILES)))
 D124_RTL_PATCHES := eco/resync_rtl.patch eco/beams124_rtl.patch eco/handshake_rtl.patch
-D124_BENCH_PATCHES := eco/resync_bench.patch eco/beams124_bench.patch
+D124_BENCH_PATCHES := eco/resync_bench.patch eco/beams124_bench.patch eco/handshake_bench.patch
 D124_CHECKS := $(BUILD)/checks_124
 D124_MAKE = $(MAKE) --no-print-directory DESIGN=$(D124) FLOW_DIR=$(D124_FLOW) RTL_FILES="$(D124_RTL_FILES)" \
 	CTS_LEAF_SCRIPT=$(D124_FLOW)/cts_leaves.tcl CTS_REPAIR_SCRIPT=$(D124_FLOW)/cts.tcl \
