@@ -317,9 +317,9 @@ ci:
 		cat $(BUILD)/ci-derivative.log; echo "ci-release: exit $$status"; echo "ci-derivative: exit $$(cat $(BUILD)/ci-derivative.status)"; \
 		test $$status -eq 0 && test "$$(cat $(BUILD)/ci-derivative.status)" = 0
 
-ci-release: model-test function eco-function handshake-function bench ci-flow early check-layout-selftest check-pins-selftest
+ci-release: model-test function eco-function handshake-function handshake-probes bench ci-flow early check-layout-selftest check-pins-selftest
 
-ci-derivative: d124-bench d124-ci-flow d124-early
+ci-derivative: d124-bench d124-handshake-probes d124-ci-flow d124-early
 
 # Placement picture
 picture: $(B)/$(STAGE).png

@@ -24,10 +24,10 @@ chosen at 40 phases to clk_core. The reply must be 0x123 or the reset value 0x48
 Assertions. The core must start an access only on a held address, write flag and write data that
 have been still for a core period and are what the host asked for. The port must raise reg_ack at
 least a core period away from any change of the read data, either way. They reach inside the
-design, so only a build with RTL_PROBES has them (tb/run_bench.sh on a folder whose design.json
-names the patched sources), and so does the log of whether the core was waiting for the table
-when reg_rst_n fell, which fails the run if it never was. Sign-off builds the bench without them
-and judges the ports alone.
+design, so only a build with RTL_PROBES has them, and so does the log of whether the core was
+waiting for the table when reg_rst_n fell, which fails the run if it never was. Sign-off builds the
+bench without them and judges the ports alone. make handshake-probes and d124-handshake-probes run
+every run of the design files with them.
 
 --- a/tb/baghlan_bf_tb.sv
 +++ b/tb/baghlan_bf_tb.sv

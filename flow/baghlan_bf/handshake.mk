@@ -11,7 +11,7 @@ HANDSHAKE_SESSIONS := func.slow func.typical func.fast shift.slow shift.typical 
 HANDSHAKE_SPEF_NAMES := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDSHAKE_PARASITICS := $(BUILD)/signoff/$(HANDSHAKE)_parasitics
 
-.PHONY: handshake-sources handshake-synth handshake-final handshake-function handshake-checks handshake-signoff
+.PHONY: handshake-sources handshake-synth handshake-final handshake-function handshake-probes handshake-checks handshake-signoff
 
 # $(call handshake_run,NAME,COMMAND) logs to the ECO's folder
 define handshake_run
@@ -47,6 +47,17 @@ handshake-synth: $(H)/1_synth.v
 # Bench of the patched sources: every run of the ECO's design file through signoff
 handshake-function: $(H)/sources.done
 	signoff run signoff/$(HANDSHAKE).toml --only lock,design,bench --out $(BUILD)/signoff/$(HANDSHAKE)_function
+
+# Bench with probes
+# The design file's runs again, with the probes whose assertions on the held access and the read
+# data sign-off's bench leaves out. tb/run_bench.sh reads the design.json above its own folder, so
+# its patched copy runs on one written there that names the copied sources.
+$(H)/design.json: designs/$(HANDSHAKE).json $(H)/sources.done
+	sed 's#"build/$(HANDSHAKE)/#"#' $< > $@
+	ln -sfn $(CURDIR)/tests $(H)/tests
+
+handshake-probes: $(H)/design.json
+	$(H)/tb/run_bench.sh $(H)/probes
 
 # Logic edit on the start database, then fill and routing of the touched nets
 $(H)/9_1_handshake_edit.key: $(W)/6_final.odb $(FLOW_DIR)/eco_handshake.tcl $(SETUP) FORCE

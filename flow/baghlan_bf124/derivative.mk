@@ -15,7 +15,7 @@ D124_MAKE = $(MAKE) --no-print-directory DESIGN=$(D124) FLOW_DIR=$(D124_FLOW) RT
 	CTS_LEAF_SCRIPT=$(D124_FLOW)/cts_leaves.tcl CTS_REPAIR_SCRIPT=$(D124_FLOW)/cts.tcl \
 	FINAL_FROM=5_5_timing
 
-.PHONY: d124-sources d124-power-sources d124-picture d124-bench d124-synth d124-place d124-final d124-function d124-early d124-ci-flow d124-checks signoff-124
+.PHONY: d124-sources d124-power-sources d124-picture d124-bench d124-handshake-probes d124-synth d124-place d124-final d124-function d124-early d124-ci-flow d124-checks signoff-124
 
 # Patched copies of the sources
 $(V)/rtl.key: $(wildcard rtl/*.sv) $(D124_RTL_PATCHES) FORCE
@@ -138,6 +138,14 @@ d124-picture: $(V)/rtl.done
 # Bench of the derivative's sources, and with coverage and mutants
 d124-bench: d124-sources
 	signoff run signoff/$(D124).toml --only lock,design,bench --out $(BUILD)/signoff/$(D124)_bench
+
+# Bench with probes, as handshake-probes builds it for release 1.3
+$(V)/design.json: designs/$(D124).json $(V)/rtl.done $(V)/tb.done
+	sed 's#"build/$(D124)/#"#' $< > $@
+	ln -sfn $(CURDIR)/tests $(V)/tests
+
+d124-handshake-probes: $(V)/design.json
+	$(V)/tb/run_bench.sh $(V)/probes
 
 # Bench, coverage and mutants of the derivative's sources
 d124-function: d124-sources
