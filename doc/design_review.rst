@@ -258,6 +258,88 @@ netlists, where release 1.0's failed them.
        a div_sync after its release, as the integration notes already did.
      - none
 
+Register handshake across a reset of one side
+---------------------------------------------
+
+A reset of either side alone, which the specification allows at any time,
+broke the register handshake in releases 1.0 to 1.2 and 2.0. The mend is in
+release 1.3 and release 2.1. Rows RH-4 and RH-5 are faults of the first two
+versions of the mend, found by the bench before either was laid out. The
+tests are parts of the bench run test=handshake_reset, which runs after
+test=reset_reg in the same run (run record "Register handshake across a
+reset, 2026-12-27").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RH-1
+     - reg_rst_n while the core waits for a table cycle. After the release
+       the port saw the core's done level low and took the next request,
+       and the core then finished the cut access and answered the new
+       request with its data. The new access was never performed.
+     - high
+     - A table access whose request level the core sees fall while it
+       waits is performed without a done level.
+     - handshake_reset: 16 beam-table reads cut during the full-rate stream
+       and 8 calibration-table reads cut during a div_sync train, each
+       followed by an ID read and a CONFIG write read back
+   * - RH-2
+     - reg_rst_n cleared the held address, write flag and data while the
+       core's request synchronizer still passed a cut request, so the core
+       could start on a word that was partly cleared.
+     - high
+     - The held access has no reset and changes only where the port raises
+       a new request level.
+     - handshake_reset: 24 calibration writes cut 6 to 18 ns after the edge
+       that raises the request level, with an assertion in the probe build
+       (make handshake-probes) that the held access has not changed within
+       a core period of the core's start edge
+   * - RH-3
+     - rst_n alone. The port could still take a done level from before the
+       reset while the core, out of reset, performed the access again and
+       rewrote the read data, so the reply could mix two values.
+     - medium
+     - The port returns its synchronized done level as the done echo, and
+       the core starts no access while it sees the echo high or saw it high
+       a cycle before.
+     - handshake_reset: 160 CONFIG reads with rst_n 0 to 12 ns after the
+       done level at 40 clk_reg phases, with an assertion in the probe build
+       that reg_ack rises at least a core period away from any change of the
+       read data
+   * - RH-4
+     - The first mend sent the echo one clk_reg cycle after done_seen, so it
+       rose only at the edge where the port took the read data, and the
+       core could still rewrite the data just before.
+     - high
+     - The echo is done_seen itself, which rises a cycle before the port
+       takes the data.
+     - handshake_reset case 3: 102 of 160 settings failed with the first
+       mend
+   * - RH-5
+     - The second mend took the done level a cycle later in the port, so a
+       done level from before a core reset reached reg_ack at the fourth
+       clk_reg edge of the reset, where the specification's bench allows
+       three.
+     - medium
+     - The port's handshake keeps its timing. The core instead needs the
+       echo low for two cycles, so the request level that the port drops at
+       the edge where the echo falls is seen low first.
+     - test=reset_core, seeds 1 to 30: 17 failed on release 1.3's sources
+       and 16 on the derivative's with the second mend
+   * - RH-6
+     - The scan stitching ended a segment of chain 7 at the first stage of
+       the port's done synchronizer on the derivative, so the lockup latch
+       that followed became a second load on it.
+     - low
+     - A synchronizer's first stage ends no segment of a chain.
+     - sign-off's crossing check on the derivative's placed database
+
 Derivative at 124 beam slots
 ----------------------------
 
