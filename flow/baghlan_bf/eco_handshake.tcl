@@ -2,7 +2,7 @@
 # The gates and registers below are the patched register_port and control_registers:
 #   held access       RESET_B of the 45 address, write and write data registers tied high
 #   done echo         done_seen, the port's synchronizer output, buffered to the core
-#   u_echo_sync       two registers on clk_core, reset high
+#   echo synchronizer two registers on clk_core, reset high
 #   echo_held         register on clk_core, reset high, D = echo_seen
 #   request_live      request_seen & ~echo_seen & ~echo_held, on the net that request_seen drove
 #   request_dropped   register, D = reply_dropped = table_wait & ~(request_live & ~request_dropped)
@@ -141,13 +141,15 @@ set echo_n [new_net u_register_port/access_done_echo_n]
 add_cell u_register_port/eco_done_echo_buffer sg13g2_buf_4 $done_sync [list A $done_seen_n X $echo_n]
 
 # Echo synchronizer on clk_core
+# Its registers sit in u_control_registers itself: the database has no u_echo_sync level, and the
+# timer does not find a new cell under a level that does not exist, so its pins took no parasitics.
 set core_clock [pin_net $request_sync CLK]
 set core_reset [pin_net $request_sync RESET_B]
-set stage1_n [new_net u_control_registers/u_echo_sync/stage1_n]
-set echo_seen_n [new_net u_control_registers/u_echo_sync/data_out_n]
-set stage1 [add_cell {u_control_registers/u_echo_sync/stage1$_DFF_PN1_} sg13g2_sdfrbpq_1 $request_sync [list \
+set stage1_n [new_net u_control_registers/echo_sync_stage1_n]
+set echo_seen_n [new_net u_control_registers/echo_sync_data_out_n]
+set stage1 [add_cell {u_control_registers/echo_sync_stage1$_DFF_PN1_} sg13g2_sdfrbpq_1 $request_sync [list \
     CLK $core_clock RESET_B $core_reset D $echo_n Q $stage1_n]]
-set stage2 [add_cell {u_control_registers/u_echo_sync/data_out$_DFF_PN1_} sg13g2_sdfrbpq_1 $request_sync [list \
+set stage2 [add_cell {u_control_registers/echo_sync_data_out$_DFF_PN1_} sg13g2_sdfrbpq_1 $request_sync [list \
     CLK $core_clock RESET_B $core_reset D $stage1_n Q $echo_seen_n]]
 set echo_held_n [new_net u_control_registers/echo_held_n]
 set echo_held [add_cell {u_control_registers/echo_held$_DFF_PN1_} sg13g2_sdfrbpq_1 $request_sync [list \

@@ -31,7 +31,7 @@ report_checks -path_delay max -format summary -group_path_count 5 -endpoint_path
 report_checks -path_delay min -format summary -group_path_count 5 -endpoint_path_count 1
 
 # Paths through the new cells
-set new_pins [get_pins -quiet {u_register_port/access_done_echo*/* u_control_registers/u_echo_sync/*/* u_control_registers/request_dropped*/* u_control_registers/eco_*/*}]
+set new_pins [get_pins -quiet {u_register_port/eco_*/* u_control_registers/echo_*/* u_control_registers/request_dropped*/* u_control_registers/eco_*/*}]
 report_checks -path_delay max -through $new_pins -format summary -group_path_count 5 -endpoint_path_count 1
 report_checks -path_delay min -through $new_pins -format summary -group_path_count 5 -endpoint_path_count 1
 
