@@ -1,0 +1,158 @@
+Register handshake across a reset, 2026-12-27
+=============================================
+
+The register handshake between register_port on clk_reg and
+control_registers on clk_core broke when one side was reset alone, which the
+specification allows at any time. Three faults were found, all in the two
+files that no release had changed, so releases 1.0 to 1.2 and 2.0 carry them:
+
+1. reg_rst_n while the core waits for a table cycle. After the release the
+   port's done synchronizer, reset high, passed the core's done level, which
+   was low because the core was still waiting, and the port took the next
+   request. The core then finished the old table access and raised its done
+   level with that access's read data, which the port returned for the new
+   request. The core's start needs the done level low, so the new access was
+   never performed.
+2. reg_rst_n cleared the held address, write flag and write data
+   asynchronously while the core's request synchronizer, which only the core
+   reset clears, still passed the cut request. The core could start on a
+   word that the reset tree was clearing bit by bit.
+3. rst_n alone. The port's done synchronizer, which rst_n does not reset,
+   could still pass the done level from before the reset while the core, out
+   of reset, performed the access again and rewrote the read data at the
+   port's capture edge.
+
+The mend
+--------
+
+The change is eco/handshake_rtl.patch, applied to a copy of the sources on top
+of release 1.1's patch (release 1.3) and of the derivative's (release 2.1):
+
+* The held address, write flag and write data have no reset. They change only
+  at the edge where the port raises a new request level, and the port takes a
+  new request only after it has seen the done level low.
+* control_registers keeps a request_dropped register. A table access whose
+  request level it sees low while it waits is performed without a done level.
+* The port returns its synchronized done level (done_seen) as the done echo.
+  The core takes it through its own synchronizer, reset high, and counts the
+  request as absent while the echo is high or was high a cycle before. The
+  echo rises a clk_reg cycle before the port takes the read data, so the
+  core never writes the read data close to the port's capture edge, and the
+  extra cycle lets the core see the request level low before the echo low
+  when the port drops both at one edge after a core reset.
+
+Two earlier versions of the echo failed the bench before anything was laid
+out (design review, RH-4 and RH-5). Sent one cycle after done_seen, the echo
+rose only at the capture edge, and 102 of 160 settings of the rst_n sweep
+still failed. Taken with the handshake acting on done_seen one cycle late,
+the port took a done level from before a core reset at the fourth clk_reg
+edge of the reset, and the frozen bench's reset_core check, which allows
+three, failed at 17 of 30 seeds on release 1.3's sources and 16 on the
+derivative's.
+
+Tests
+-----
+
+The bench patch eco/handshake_bench.patch adds test=handshake_reset, which
+runs after test=reset_reg in the same run, since sign-off takes at most
+twelve runs. Its assertions on the held access and the read data need the
+RTL probes, so ``make handshake-probes`` and ``make d124-handshake-probes``
+build the patched sources with the probes and run every run of the design
+file, in CI too. Counts with the bench's stop after 20 failures lifted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - 1.3 unmended
+     - 1.3 mended
+     - derivative unmended
+     - derivative mended
+   * - 16 beam-table reads cut by reg_rst_n during the full-rate stream, then an ID read and a CONFIG write read back
+     - 13 of 16 fail
+     - pass
+     - 13 of 16 fail
+     - pass
+   * - 8 calibration-table reads cut during a div_sync train
+     - 8 of 8 fail
+     - pass
+     - 8 of 8 fail
+     - pass
+   * - 24 calibration writes cut 6.0 to 17.8 ns after the request edge, held access stable for a core period before each start
+     - 22 of 24 fail
+     - pass
+     - 22 of 24 fail
+     - pass
+   * - 160 CONFIG reads with rst_n 0 to 12 ns after the done level at 40 clk_reg phases, read data stable a core period either side of reg_ack
+     - 102 of 160 fail
+     - pass
+     - 102 of 160 fail
+     - pass
+   * - test=reset_core, seeds 1 to 30
+     - 0 fail
+     - 0 fail
+     - 0 fail
+     - 0 fail
+
+On the unmended sources the ID read after a cut table read returned the cut
+read's word (f3ea6a85 against 42460160 on 1.3, 7ebd9f84 against 4246017c on
+the derivative). The core was waiting for its table cycle at every cut.
+``make handshake-function`` and ``make d124-bench`` pass 17 of 17 items. The
+workload run's latency reads 784 core cycles on release 1.3's sources and 840
+on the derivative's, against 782 and 838 before. The bench checks every first
+word against its due count and all pass; the two cycles have not been traced,
+and the likely cause is that the register setup now ends at another core
+cycle, since the port returns one clk_reg edge sooner (the core drops its done
+level as soon as it sees the echo).
+
+Handshake timing at zero delay, counted from the clk_reg edge that raises the
+request level (edge 0): reg_ack rises at edge 3 for a register read and edge
+4 for a table read with no wait, as before. reg_ack falls 2 edges after it
+rose (3 before), and the next request is taken 3 edges after it (4 before).
+The first request after reg_rst_n rises is still taken at the fifth edge.
+
+Weaknesses: the assertions run only in the probe builds, and sign-off's bench
+checks the ports alone. The timing counts come from a zero-delay bench. The
+30-seed sweeps ran in the probe builds, and only seed 5 in sign-off's.
+
+Release 1.3, the ECO on release 1.2's database
+----------------------------------------------
+
+flow/baghlan_bf/eco_handshake.tcl edits release 1.2's final database: 12
+cells (the echo synchronizer, the held echo and request_dropped as scan
+flops chained behind the request synchronizer, four gates, a buf_4 that
+drives the echo the 270 um to the core, three tie cells for the held access's
+resets) and 48 pins of kept cells rewired. The timing stage on sign-off's
+parasitics added one delay cell, at the echo synchronizer's first stage in
+shift mode at the fast corner (-0.015 ns to +0.023 ns). No start cell moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session (sign-off's parasitics)
+     - worst setup
+     - worst hold
+   * - func slow
+     - +0.323 ns
+     - +0.099 ns
+   * - func typical
+     - +1.500 ns
+     - +0.073 ns
+   * - func fast
+     - +2.114 ns
+     - +0.023 ns
+   * - shift fast, before and after its delay cell
+     - +18.098 ns
+     - -0.015, then +0.023 ns
+
+The first routed attempt failed sign-off's extraction: five new nets had no
+parasitics. Each was named like the new cell that drove it, and the SPEF's
+name map holds nets and instances together, so the reader lost the net. The
+gates now take a _gate suffix and the tie nets a _high one.
+
+SIGNOFF_RESULTS_13
+
+Release 2.1, the derivative laid out again
+------------------------------------------
+
+RELEASE_21
