@@ -126,7 +126,7 @@ proc stitch_after {anchor registers} {
     }
     set scan_in $scan_out
     foreach inst $registers {
-        [$inst findITerm SCE] connect [pin_net $anchor SCE]
+        [$inst findITerm SCE] connect [spare_net SCE $anchor]
         [$inst findITerm SCD] connect $scan_in
         set scan_in [pin_net $inst Q]
     }
@@ -140,28 +140,72 @@ set done_seen_n [pin_net $done_sync Q]
 set echo_n [new_net u_register_port/access_done_echo_n]
 add_cell u_register_port/eco_done_echo_buffer sg13g2_buf_4 $done_sync [list A $done_seen_n X $echo_n]
 
+# Clock, reset and scan enable of a new register in u_control_registers
+# Each comes from the nearest net of that pin among the unit's registers that drives fewer than
+# eight pins, the sign-off fanout limit. The anchor's own nets are full: the first routed attempt
+# put all four registers on them and its leaf buffer drove 12 clock pins.
+set fanout_limit 8
+set added_loads {}
+proc spare_net {pin anchor} {
+    global fanout_limit added_loads
+    lassign [$anchor getLocation] ax ay
+    set best ""
+    set best_distance 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {u_control_registers/*} [$inst getName]]} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set loads 0
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$driver eq ""} continue
+        if {[dict exists $added_loads [$net getName]]} {
+            incr loads [dict get $added_loads [$net getName]]
+        }
+        if {$loads >= $fanout_limit} continue
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $ax) + abs($dy - $ay)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no $pin net in u_control_registers drives fewer than $fanout_limit pins"
+    }
+    dict incr added_loads [$best getName]
+    return $best
+}
+proc core_register {name anchor d_net q_net} {
+    set clock [spare_net CLK $anchor]
+    set reset [spare_net RESET_B $anchor]
+    set inst [add_cell $name sg13g2_sdfrbpq_1 $anchor [list CLK $clock RESET_B $reset D $d_net Q $q_net]]
+    puts "$name: clock [$clock getName], reset [$reset getName]"
+    return $inst
+}
+
 # Echo synchronizer on clk_core
 # Its registers sit in u_control_registers itself: the database has no u_echo_sync level, and the
 # timer does not find a new cell under a level that does not exist, so its pins took no parasitics.
-set core_clock [pin_net $request_sync CLK]
-set core_reset [pin_net $request_sync RESET_B]
 set stage1_n [new_net u_control_registers/echo_sync_stage1_n]
 set echo_seen_n [new_net u_control_registers/echo_sync_data_out_n]
-set stage1 [add_cell {u_control_registers/echo_sync_stage1$_DFF_PN1_} sg13g2_sdfrbpq_1 $request_sync [list \
-    CLK $core_clock RESET_B $core_reset D $echo_n Q $stage1_n]]
-set stage2 [add_cell {u_control_registers/echo_sync_data_out$_DFF_PN1_} sg13g2_sdfrbpq_1 $request_sync [list \
-    CLK $core_clock RESET_B $core_reset D $stage1_n Q $echo_seen_n]]
+set stage1 [core_register {u_control_registers/echo_sync_stage1$_DFF_PN1_} $request_sync $echo_n $stage1_n]
+set stage2 [core_register {u_control_registers/echo_sync_data_out$_DFF_PN1_} $request_sync $stage1_n $echo_seen_n]
 set echo_held_n [new_net u_control_registers/echo_held_n]
-set echo_held [add_cell {u_control_registers/echo_held$_DFF_PN1_} sg13g2_sdfrbpq_1 $request_sync [list \
-    CLK $core_clock RESET_B $core_reset D $echo_seen_n Q $echo_held_n]]
+set echo_held [core_register {u_control_registers/echo_held$_DFF_PN1_} $request_sync $echo_seen_n $echo_held_n]
 
 # Dropped request register, chained with the echo registers behind the request synchronizer
 set request_live [pin_net $request_sync Q]
-set done_register_clock [pin_net $done_register CLK]
 set dropped [new_net u_control_registers/request_dropped]
 set reply_dropped [new_net u_control_registers/eco_reply_dropped]
-set dropped_register [add_cell {u_control_registers/request_dropped$_DFF_PN0_} sg13g2_sdfrbpq_1 $done_register [list \
-    CLK $done_register_clock RESET_B [pin_net $done_register RESET_B] D $reply_dropped Q $dropped]]
+set dropped_register [core_register {u_control_registers/request_dropped$_DFF_PN0_} $done_register $reply_dropped $dropped]
 stitch_after $request_sync [list $stage1 $stage2 $echo_held $dropped_register]
 
 # Live request
