@@ -13,7 +13,7 @@ D124_BENCH_PATCHES := eco/resync_bench.patch eco/beams124_bench.patch eco/handsh
 D124_CHECKS := $(BUILD)/checks_124
 D124_MAKE = $(MAKE) --no-print-directory DESIGN=$(D124) FLOW_DIR=$(D124_FLOW) RTL_FILES="$(D124_RTL_FILES)" \
 	CTS_LEAF_SCRIPT=$(D124_FLOW)/cts_leaves.tcl CTS_REPAIR_SCRIPT=$(D124_FLOW)/cts.tcl \
-	FINAL_FROM=5_5_timing
+	FINAL_FROM=5_6_clock_sinks
 
 .PHONY: d124-sources d124-power-sources d124-picture d124-bench d124-handshake-probes d124-synth d124-place d124-final d124-function d124-early d124-ci-flow d124-checks signoff-124
 
@@ -126,6 +126,34 @@ $(V)/5_5_timing.odb: $(V)/5_5_timing.key
 	done; \
 	echo "$(D124): 5_5_timing, round $(lastword $(D124_ROUNDS)) still mended and is left unchecked to sign-off"; \
 	cp $(V)/$$input.odb $@
+
+# Clock pin slew
+# A register clock pin over the margined limit on sign-off's typical extraction of the closing
+# stage's database gets a buffer beside it, with routing after it. Such a sink sits far from the
+# buffer that drives it, so its paths keep large margins (on release 2.1's first final database
+# at least +0.68 ns of setup and +0.14 ns of hold through both sinks), and the stage has no timing
+# round of its own. Sign-off's slack check judges the result.
+$(V)/5_6_clock_sinks.key: $(V)/5_5_timing.odb $(D124_FLOW)/clock_sinks.tcl $(LIB_DIR)/eco_route.tcl \
+		$(SDC) $(SETUP) signoff/$(D124).toml FORCE
+	$(stage_key)
+
+$(V)/5_6_clock_sinks.odb: $(V)/5_6_clock_sinks.key
+	@echo "$(D124): 5_6_clock_sinks, parasitics of 5_5_timing"
+	signoff run signoff/$(D124).toml --only parasitics -D odb_stage=5_5_timing --out $(D124_PARASITICS)_sinks \
+		> $(V)/5_6_clock_sinks_parasitics.log 2>&1 || { tail -5 $(V)/5_6_clock_sinks_parasitics.log; exit 1; }
+	env ECO_IN=$(V)/5_5_timing.odb ECO_OUT=$(V)/5_6_clock_sinks.edit.odb \
+		ECO_SPEF=$(D124_PARASITICS)_sinks/parasitics/typ_1p20V_25C.spef $(OPENROAD) $(D124_FLOW)/clock_sinks.tcl \
+		> $(V)/5_6_clock_sinks.log 2>&1 || { tail -20 $(V)/5_6_clock_sinks.log; exit 1; }
+	@grep -h '^clock sinks over\|slew .* buffer' $(V)/5_6_clock_sinks.log
+	@if grep -q '^clock sinks over .*: 0$$' $(V)/5_6_clock_sinks.log; then \
+		cp $(V)/5_5_timing.odb $@; \
+	else \
+		echo "$(D124): 5_6_clock_sinks, route"; \
+		env ROUTE_IN=$(V)/5_6_clock_sinks.edit.odb ROUTE_OUT=$@ ROUTE_REPORT=$(V)/5_6_clock_sinks \
+			$(OPENROAD) $(LIB_DIR)/eco_route.tcl > $(V)/5_6_clock_sinks_route.log 2>&1 || \
+			{ tail -20 $(V)/5_6_clock_sinks_route.log; exit 1; }; \
+	fi
+	rm -f $(V)/5_6_clock_sinks.edit.odb
 
 # Static drop feed points from the derivative's floorplan, committed as signoff/baghlan_bf124.sources.toml
 d124-power-sources: $(V)/rtl.done
