@@ -141,14 +141,42 @@ set echo_n [new_net u_register_port/access_done_echo_n]
 add_cell u_register_port/eco_done_echo_buffer sg13g2_buf_4 $done_sync [list A $done_seen_n X $echo_n]
 
 # Clock, reset and scan enable of a new register in u_control_registers
-# Each comes from the nearest net of that pin among the unit's registers that drives fewer than
-# eight pins, the sign-off fanout limit. The anchor's own nets are full: the first routed attempt
-# put all four registers on them and its leaf buffer drove 12 clock pins.
+# Each comes from the nearest net of that pin among the unit's registers that has the anchor's
+# root and drives fewer than eight pins, the sign-off fanout limit. The anchor's own nets are full:
+# the first routed attempt put all four registers on them and its leaf buffer drove 12 clock pins.
+# The root matters for the reset: the read data registers have no reset and tie RESET_B high.
 set fanout_limit 8
 set added_loads {}
+# Root of a net through buffers: a port, or the first cell that is no buffer
+proc net_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 proc spare_net {pin anchor} {
     global fanout_limit added_loads
     lassign [$anchor getLocation] ax ay
+    set root [net_root [pin_net $anchor $pin]]
+    if {$root eq ""} {
+        error "[$anchor getName]/$pin has no root"
+    }
     set best ""
     set best_distance 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -165,7 +193,7 @@ proc spare_net {pin anchor} {
                 incr loads
             }
         }
-        if {$driver eq ""} continue
+        if {$driver eq "" || [net_root $net] ne $root} continue
         if {[dict exists $added_loads [$net getName]]} {
             incr loads [dict get $added_loads [$net getName]]
         }
