@@ -2,13 +2,91 @@ Release notes
 =============
 
 Baghlan-BF is handed to chip integration as numbered releases. Release 1.0 was
-built from the frozen RTL, and releases 1.1 and 1.2 are ECOs on the last
+built from the frozen RTL, and releases 1.1 to 1.3 are ECOs on the last
 one's final database, so rtl/, tb/ and the flow up to 6_final stay release
 1.0's and ``make final`` keeps rebuilding it. Each ECO has its own make
 fragment, its own sign-off configuration with the same locked limits and a
-frozen table, and its own targets. Release 2.0, the derivative at 124 beam
-slots, is laid out afresh from patched copies of the sources, with limits of
-its own. A release is named by its commit.
+frozen table, and its own targets. Releases 2.0 and 2.1, the derivative at
+124 beam slots, are laid out afresh from patched copies of the sources, with
+limits of their own. A release is named by its commit.
+
+Release 1.3, register handshake ECO, and release 2.1
+----------------------------------------------------
+
+Releases 1.0 to 1.2 and 2.0 break the register handshake when one side is
+reset alone (design review, RH-1 to RH-3). After reg_rst_n cuts a table
+access that is waiting for its table cycle, the next access is answered
+with the cut access's data and is never performed. reg_rst_n also clears the
+held address, write flag and data under a start edge of the core, and after
+rst_n alone the port can take read data that the core is rewriting. Release
+1.3 mends this on release 1.2's database and release 2.1 on the derivative,
+with one change to both, eco/handshake_rtl.patch (the specification, Register
+port and control registers and Resets). The specification now states what
+the host sees. A register write in flight when rst_n falls may or may not be
+in effect after the reset, so the host writes its registers again after a
+core reset. An access cut by reg_rst_n is performed once, as the host gave
+it, or not at all.
+
+The change, in both releases:
+
+* The held address, write flag and write data have no reset and change only
+  where the port raises a new request level.
+* A table access whose request level the core sees fall while it waits is
+  performed without a done level, so it never answers a later request.
+* The port returns its synchronized done level to the core as the done
+  echo, through a third synchronizer, and the core counts the request as
+  absent while it sees the echo high or saw it high a cycle before. The echo
+  rises a clk_reg cycle before the port takes the read data, so the core
+  writes the read data only while the port cannot take it.
+
+Two earlier versions of the echo were turned down by the bench before any
+layout (design review, RH-4 and RH-5). The bench patch
+eco/handshake_bench.patch adds test=handshake_reset, and ``make
+handshake-probes`` and ``make d124-handshake-probes`` run it with the
+assertions that need the RTL probes, in CI too. Each of its parts failed on
+the unmended sources and passes on the mended ones (run record "Register
+handshake across a reset, 2026-12-27").
+
+Release 1.3 is the ECO flow/baghlan_bf/eco_handshake.tcl on release 1.2's
+final database (flow/baghlan_bf/handshake.mk, ``make handshake-final``) with
+its own sign-off configuration, signoff/baghlan_bf_handshake.toml, a frozen
+table against release 1.2 and goals set before the first run. It adds the
+echo synchronizer, the held echo and the dropped-request register as scan
+flops chained behind the request synchronizer, four gates, a buffer that
+drives the echo to the core and three tie cells for the held access's
+resets, and its timing stage adds one delay cell. No cell moves.
+RELEASE_13_RESULT
+
+Release 2.1 takes the same change in the derivative's sources
+(flow/baghlan_bf124/derivative.mk applies eco/handshake_rtl.patch after
+eco/beams124_rtl.patch) and is laid out again from synthesis with release
+2.0's flow and two additions: the scan stitching ends no chain segment at a
+synchronizer's first stage (for release 1.0, whose repair stage writes the
+same database with it, nothing changes), and a stage after the closing
+stage buffers a register clock pin whose slew is over 135 ps on sign-off's
+typical extraction. RELEASE_21_RESULT
+
+Known weaknesses of releases 1.3 and 2.1:
+
+* The handshake_reset assertions on the held access and the read data run
+  only in the probe builds (``make handshake-probes``), since sign-off's
+  bench has no probes. Sign-off's bench checks the ports alone.
+* The mended handshake drops the core's done level as soon as the core sees
+  the echo, so reg_ack falls one clk_reg edge sooner. The workload's register
+  setup then ends at another core cycle, and its measured latency reads 784
+  core cycles (840 on the derivative) against 782 (838) before. The two
+  cycles have not been traced.
+* An access that the port took at the same clk_reg edge at which a core
+  reset reached the port's synchronizer cannot be told from one the port did
+  not take, which is why the specification leaves a register write in flight
+  at rst_n free. The core's second cycle of the echo only keeps the core
+  from taking the dropped request as a new one.
+* Release 1.3's timing stage has one delay cell on the echo synchronizer's
+  input in shift mode. The echo crosses from the reg tree to the core tree
+  there, and the cell only serves shift-mode hold.
+* The weaknesses of releases 1.2 and 2.0 below hold, except release 2.0's
+  divider-phase miss: the check now takes off the wire delay that its own
+  SDF rewrite adds to each probe's clock path (checks/netlist/icarus_sdf.py).
 
 Release 2.0, the derivative at 124 beam slots
 ---------------------------------------------

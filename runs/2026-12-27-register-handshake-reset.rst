@@ -124,7 +124,7 @@ flops chained behind the request synchronizer, four gates, a buf_4 that
 drives the echo the 270 um to the core, three tie cells for the held access's
 resets) and 48 pins of kept cells rewired. The timing stage on sign-off's
 parasitics added one delay cell, at the echo synchronizer's first stage in
-shift mode at the fast corner (-0.015 ns to +0.023 ns). No start cell moved.
+shift mode at the fast corner (-0.022 ns to +0.023 ns in attempt 2). No start cell moved.
 
 .. list-table::
    :header-rows: 1
@@ -143,12 +143,46 @@ shift mode at the fast corner (-0.015 ns to +0.023 ns). No start cell moved.
      - +0.023 ns
    * - shift fast, before and after its delay cell
      - +18.098 ns
-     - -0.015, then +0.023 ns
+     - -0.022, then +0.023 ns
 
-The first routed attempt failed sign-off's extraction: five new nets had no
-parasitics. Each was named like the new cell that drove it, and the SPEF's
-name map holds nets and instances together, so the reader lost the net. The
-gates now take a _gate suffix and the tie nets a _high one.
+Four attempts failed before the released one, each on a check that read
+the whole database, and each fault was mended in the edit script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what failed
+     - cause and mend
+   * - 1
+     - sign-off's extraction: five new nets without parasitics
+     - each net was named like the new cell that drove it, and the SPEF's
+       name map holds nets and instances together; the gates now take a
+       _gate suffix and the tie nets a _high one
+   * - 2
+     - the project's clock and crossing checks: five drivers only partly
+       annotated in the flow's SPEF
+     - the echo synchronizer's registers were named under u_echo_sync, a
+       level that the database does not have, and the timer did not resolve
+       their pins; they now sit in u_control_registers itself
+   * - 3
+     - sign-off's fanout limit of 8: clkbuf_leaf_549 drove 12 clock pins,
+       place16045 11 reset pins and fanout22731 12 scan enable pins
+     - all four registers took their anchor's nets; each now takes the
+       nearest net of the unit that drives fewer than eight pins
+   * - 4
+     - sign-off's equivalence: echo_held and request_dropped had no reset
+     - two of those nets were the read data registers' tie-high RESET_B
+       nets; a candidate must now have the anchor's root through buffers
+
+Attempt 3 passed every other check of sign-off, equivalence and the frozen
+table among them, and its power was 68.05 mW against the release's goal of
+67.0 mW. Sign-off's power check on release 1.2's database (``--only power``)
+gave 66.33 mW, as in run G, over a workload of 259,987 ns and 17,245 nJ.
+Release 1.3's workload ends 12,999 ns sooner, at 246,988 ns and 16,807 nJ:
+the table loads at its start take one clk_reg edge less per access, so the
+same images and 437 nJ less energy fall in a shorter window, and the mean
+rises by 1.72 mW.
 
 SIGNOFF_RESULTS_13
 

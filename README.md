@@ -17,33 +17,28 @@ slots. Release 2.0, the derivative at 124 beam slots (level
 
 ## Status
 
-Release 1.2 is the hand-off, a power ECO on release 1.1's final database.
-Its sources, flow and configuration are those of commit c8fe266, and the
-README and records that declare it follow that commit. 789 clk_core leaf
-buffers take a smaller size in place, and the workload power falls from
-72.04 to 66.33 mW with no cell moved and no logic changed. The worst setup
-and the worst hold are above release 1.1's, and the clk_core skew and
-insertion delay are release 1.1's within a picosecond. One `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from an empty build folder at that commit (run G,
-run record "Release 1.2 power ECO, 2026-12-26") gave SIGNOFF PASS on all
-three configurations, baghlan_bf (release 1.0), baghlan_bf_resync (release
-1.1) and baghlan_bf_power (release 1.2), and every project check passed on
-all three databases.
+Release 1.3 is the hand-off of the 96-beam block, a register handshake ECO
+on release 1.2's final database. Releases 1.0 to 1.2 and 2.0 break the
+register handshake when one side is reset alone: after reg_rst_n cuts a
+table access that is waiting for its table cycle, the next access is
+answered with the cut access's data and is never performed, reg_rst_n
+clears the held access under a start edge of the core, and after rst_n the
+port can take read data that the core is rewriting. Release 1.3 mends all
+three with the change in eco/handshake_rtl.patch (the specification,
+Register port and control registers and Resets): 12 cells and 48 rewired
+pins on release 1.2's database, one delay cell from its timing stage, no
+cell moved. Its sources, flow and configuration are those of commit
+RELEASE_COMMIT. `make handshake-final` built it on release 1.2's database in
+this session's build folder (run L, run record "Register handshake across a
+reset, 2026-12-27"), in which `make final eco-final power-final` had first
+rebuilt releases 1.0 to 1.2 from an empty folder to run G's database MD5s.
+RELEASE_13_VERDICT
 
-Release 2.0 is the derivative at 124 beam slots, baghlan_bf124: release
-1.1's function on an outline of its own, 2400.00 by 1617.84 um of die
-(3.883 mm2, the outline in its locked limits). Its flow and configuration are
-those of commit e0f0fec. Run J built it with `make signoff-124 THREADS=8
-SIGNOFF_FLAGS=--record` in a clean clone from an empty build folder, its
-stages up to 5_4_eco at commit 7459399, whose stage keys are e0f0fec's, and
-the closing stage and sign-off at e0f0fec (run J2, run record "Release 2.0 of
-the 124-beam derivative, 2026-12-26"). On its final database `signoff run signoff/baghlan_bf124.toml` gave SIGNOFF
-PASS with 29 checks and `--release` gave SIGNOFF PASS with 30, and the nine
-hand-off views were built, read back and self-tested. Two items stay open
-before its hand-off: no single run has gone from an empty folder to sign-off
-at e0f0fec, and the divider-phase simulation at the fast corner read the
-core tree probe's clock 0.051 ns later than the timer, 1 ps over the check's
-own tolerance, while every divider and port case passed.
+Release 2.1 is the derivative at 124 beam slots, baghlan_bf124, with the
+same change, laid out again from its sources on its own outline, 2400.00 by
+1617.84 um of die (3.883 mm2, the outline in its locked limits). Release
+2.0 (commit e0f0fec, run J2) carries the handshake fault and is no longer
+built by main; that commit rebuilds it. RELEASE_21_STATUS
 
 The release notes, [doc/releases.rst](doc/releases.rst), give each release's
 change, commit, run and known weaknesses, and the derivative's.
