@@ -37,11 +37,20 @@ the chip sees (insertion delay, skew within each domain) are release 1.1's
 within a picosecond. The hand-off views of ``make views`` come from release
 1.2's database.
 
+Release 1.3 is a register handshake ECO on release 1.2's database (run record
+"Register handshake across a reset, 2026-12-27"). It mends what a reset of
+one side alone did to the register port (section Resets), adds four registers
+and nine other cells beside u_control_registers and u_register_port, and ties
+the reset of the port's held access high. Pins, outline and every other
+cell's place stay as in release 1.2. The hand-off views of ``make views``
+come from release 1.3's database. Clock and power figures below are release
+1.2's unless said otherwise; release 1.3's are in its run record.
+
 The derivative at 124 beam slots, level baghlan_bf124, is a second product
 beside releases 1.x, release 2.0. It has release 1.1's function, ports,
 port budgets, clocks, register map and pin order, and an outline of its own.
 Its detection block must take words at a higher rate (section Beam rate).
-Every other figure in these notes belongs to releases 1.0 to 1.2 and holds
+Every other figure in these notes belongs to releases 1.0 to 1.3 and holds
 only for them: outline, pin positions, clock and power figures, scan chains
 and views. The Baghlan-BF 2.0 integration notes give release 2.0's figures,
 from its release run.

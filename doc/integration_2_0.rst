@@ -20,8 +20,14 @@ the Baghlan-BF interface, section Register map. On 2.0 the ID register reads
 124 in its BEAMS field, and the tracker reads 124 beams from each set of the
 beam table, so the host loads that many.
 
+Release 2.1 is 2.0 with the register handshake mended across a reset of one
+side (the Baghlan-BF integration notes, Resets), laid out again on the same
+outline and pin order with the same flow and two additions: the scan stitching
+and a clock-sink stage (run record "Register handshake across a reset,
+2026-12-27"). Its sign-off figures are in that record and the release notes.
 The figures of 2.0 below come from run J of the run record "Release 2.0 of
-the 124-beam derivative, 2026-12-26", which is 2.0's release run. It ran
+the 124-beam derivative, 2026-12-26", which is 2.0's release run, and they
+were not measured again on 2.1 unless said so. It ran
 ``make signoff-124 THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone from
 an empty build folder. Its stages up to 5_4_eco were built at commit 7459399,
 and the closing stage, 6_final and sign-off at commit e0f0fec, whose stage

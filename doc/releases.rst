@@ -55,7 +55,21 @@ echo synchronizer, the held echo and the dropped-request register as scan
 flops chained behind the request synchronizer, four gates, a buffer that
 drives the echo to the core and three tie cells for the held access's
 resets, and its timing stage adds one delay cell. No cell moves.
-RELEASE_13_RESULT
+Release 1.3's sources, flow and configuration are those of commit 24b647c.
+Run L rebuilt releases 1.0 to 1.2 from an empty build folder with ``make
+final eco-final power-final THREADS=8`` to run G's database MD5s, then built
+release 1.3 with ``make handshake-final`` and signed it off with ``make
+handshake-signoff SIGNOFF_FLAGS=--record`` (final database MD5
+f8c18990ad8c2e0cb9d27c814e38306b). 29 checks passed, equivalence with the
+mended RTL and the frozen table among them (13 cells added, none removed,
+resized or moved, 46 nets routed again), and the release's power goal failed:
+68.05 mW against 67.0 mW, because the mended handshake shortens the
+workload's table loads and so its window (16,808 nJ over 246,988 ns, against
+17,245 nJ over 259,987 ns for release 1.2). The miss stands in
+signoff/pending, so the configuration gives SIGNOFF OPEN and release 1.3 is
+not signed off. Setup is +0.323 ns and hold +0.023 ns at worst, as in release
+1.2. Every project check passed on its database, and ``make views-selftest``
+built and read back its nine views.
 
 Release 2.1 takes the same change in the derivative's sources
 (flow/baghlan_bf124/derivative.mk applies eco/handshake_rtl.patch after
@@ -64,7 +78,18 @@ eco/beams124_rtl.patch) and is laid out again from synthesis with release
 synchronizer's first stage (for release 1.0, whose repair stage writes the
 same database with it, nothing changes), and a stage after the closing
 stage buffers a register clock pin whose slew is over 135 ps on sign-off's
-typical extraction. RELEASE_21_RESULT
+typical extraction. Run M built it in a clean clone, its stages up to
+5_5_timing at commit 5ea4ba3 and the clock-sink stage, 6_final, sign-off and
+the project's checks with ``make signoff-124 THREADS=8
+SIGNOFF_FLAGS=--record`` at commit 06d3df2, whose stage keys up to
+5_5_timing are 5ea4ba3's (final database MD5
+76372d33f174162a98fcfb4e48ab150c). It gave SIGNOFF PASS with 28 checks,
+every project check passed, the divider-phase simulation at the fast corner
+among them, and ``make d124-views-selftest`` built, read back and
+self-tested its nine views. Setup is +0.064 ns and hold +0.019 ns at worst,
+the clk_core skew at the slow corner 0.599 ns against 0.6 ns, and power
+69.79 mW against the goal of 71.5 mW. ``--release`` was not run on it.
+Release 2.0 stays buildable at commit e0f0fec.
 
 Known weaknesses of releases 1.3 and 2.1:
 

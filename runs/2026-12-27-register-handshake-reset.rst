@@ -124,7 +124,7 @@ flops chained behind the request synchronizer, four gates, a buf_4 that
 drives the echo the 270 um to the core, three tie cells for the held access's
 resets) and 48 pins of kept cells rewired. The timing stage on sign-off's
 parasitics added one delay cell, at the echo synchronizer's first stage in
-shift mode at the fast corner (-0.022 ns to +0.023 ns in attempt 2). No start cell moved.
+shift mode at the fast corner (-0.002 ns to +0.023 ns). No start cell moved.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ shift mode at the fast corner (-0.022 ns to +0.023 ns in attempt 2). No start ce
      - +0.023 ns
    * - shift fast, before and after its delay cell
      - +18.098 ns
-     - -0.022, then +0.023 ns
+     - -0.002, then +0.023 ns
 
 Four attempts failed before the released one, each on a check that read
 the whole database, and each fault was mended in the edit script:
@@ -184,9 +184,130 @@ the table loads at its start take one clk_reg edge less per access, so the
 same images and 437 nJ less energy fall in a shorter window, and the mean
 rises by 1.72 mW.
 
-SIGNOFF_RESULTS_13
+The released edit (attempt 5) at commit 24b647c, signed off with ``make
+handshake-signoff SIGNOFF_FLAGS=--record``::
+
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail power_mw: 68.054 (at most 67)
+    SIGNOFF FAIL baghlan_bf_handshake (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+
+The power goal's miss was put in signoff/pending while the run went, and
+``signoff run signoff/baghlan_bf_handshake.toml --only power,goals`` then
+printed it as open, so the configuration now gives SIGNOFF OPEN. The frozen
+table gave 13 cells added, none removed, resized or moved, and 46 nets
+routed again. Setup +0.3227 ns (func, slow), hold +0.0231 ns (fast, both
+modes), static drop 0.11% on each rail, worst clock pin slew 117.8 ps
+(typical). ``make handshake-checks`` passed every project check (clk_core
+insertion 2.635 ns at the slow corner, 2.715 ns in shift mode, skew
+0.541 / 0.374 / 0.306 ns, crossings +0.728 ns setup and +0.242 ns hold at
+worst, 8 chains and 6,434 flops, the divider cases at zero delay and with
+SDF at both corners), and ``make views-selftest`` built and read back the
+nine views from the final database (MD5 f8c18990ad8c2e0cb9d27c814e38306b).
+Run L's rebuild of releases 1.0 to 1.2 with ``make final eco-final
+power-final THREADS=8`` from an empty build folder took 110 minutes and
+gave run G's three database MD5s (7b0be178..., 692e92e2..., 9f6471b6...).
 
 Release 2.1, the derivative laid out again
 ------------------------------------------
 
-RELEASE_21
+Run M laid release 2.1 out in a clean clone with ``make d124-final
+THREADS=8``. Four starts came before it and are not release runs: one
+failed at the tree stage, two were stopped in detailed routing when the
+echo changed, and one was stopped after the crossing check on its placed
+database failed. Each fault that those starts and run M's first sign-off
+found was mended in the flow, and the stages it left untouched kept their
+keys:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - what failed
+     - cause and mend
+   * - tree stage, 4_1_cts
+     - check_placement after the setup repair (DPL-0033)
+     - repair_timing sized u_image_store bank_data1[31], an SRAM read
+       register that the floorplan fixes FIRM at the east end of its row,
+       up to sdfrbpq_2 in place, 0.48 um past the core edge, and
+       detailed_placement moves no FIRM cell; such a register is now left to
+       the legalizer (flow/baghlan_bf124/cts.tcl)
+   * - crossing check on the placed database
+     - u_register_port u_done_sync stage1 fed scan_lockup_7_0
+     - the reg tree's segment of chain 7 ended at the synchronizer's first
+       stage; no segment ends at a first stage now (flow/lib/scan_chain.tcl,
+       release 1.0's repair stage writes the same database with it)
+   * - sign-off of the first final database
+     - clock slew 187.1 ps against 150 ps at the typical corner,
+       u_beam_output take_toggle
+     - the register sat alone 1049 um from the quarter tree buffer that
+       drove it; a stage after the closing stage gives each clock pin over
+       135 ps on sign-off's typical extraction a buf_8 beside it
+       (flow/baghlan_bf124/clock_sinks.tcl): take_toggle (187 ps) and
+       u_row_pass grid_data1[20] (176 ps)
+
+Run M's stages up to 5_5_timing were built at commit 5ea4ba3 in 105 minutes
+of tool time at eight threads, beside release 1.3's runs. The closing stage's
+setup step found nothing to do (worst setup +0.064 ns on sign-off's slow
+extraction), and its first round gave one endpoint below the floor one delay
+cell; the second round found none. ``make signoff-124 THREADS=8
+SIGNOFF_FLAGS=--record`` then ran at commit 06d3df2, whose stage keys up to
+5_5_timing are 5ea4ba3's, for the clock-sink stage, 6_final, sign-off and the
+project's checks, in 61 minutes:
+
+    SIGNOFF PASS baghlan_bf124: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    baghlan_bf124: exit 0
+    baghlan_bf124-checks: exit 0
+
+The lock is not applicable there because the clone has no ../shared beside
+it; ``signoff lock`` passes in the working checkout. The final database's MD5
+is 76372d33f174162a98fcfb4e48ab150c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0, run J2
+     - release 2.1, run M
+   * - setup, worst (func, slow)
+     - +0.081 ns
+     - +0.064 ns
+   * - hold, worst (fast, both modes)
+     - +0.010 ns
+     - +0.019 ns
+   * - power at the workload, typical
+     - 67.62 mW
+     - 69.79 mW (18,512 nJ over 265,271 ns)
+   * - clk_core insertion, func and shift (slow)
+     - 2.802 and 2.692 ns
+     - 2.777 and 2.666 ns
+   * - clk_core skew, slow / typical / fast
+     - 0.522 / 0.327 / 0.256 ns
+     - 0.599 / 0.418 / 0.331 ns
+   * - worst clock pin slew (typical)
+     - not recorded here
+     - 123.4 ps, u_gridder grid_read_word1[0]
+   * - crossings, worst setup and hold
+     - +2.079 and +0.116 ns
+     - +1.641 and +0.086 ns
+   * - static drop, VDD and VSS
+     - 0.19% and 0.15%
+     - 0.16% and 0.16%
+   * - utilization
+     - 53.0%
+     - 53.3%
+
+Every project check passed: check_clocks at three corners in both modes, the
+crossing report, check_tm2, check_floorplan, the four-state simulation, the
+divider-phase simulation at zero delay and with SDF at both corners, with
+the pairs, and the scan shift (8 chains, 6,882 flops, 3 lockup latches). At
+the fast corner the divider-phase check now takes the wire delay that its
+own SDF rewrite adds off each probe's clock delay before it compares it with
+the timer, within the unchanged 0.050 ns. ``make d124-views-selftest`` built
+the nine views from the final database, read each back and saw each
+read-back fail on its damaged copy. ``signoff run --release`` was not run
+on release 2.1.
+
+The clk_core skew at the slow corner, 0.599 ns, is 1 ps inside the 0.6 ns
+limit. The power reads 2.17 mW above release 2.0's, as release 1.3's does
+above release 1.2's, because the workload's window is shorter; release 2.0's
+workload energy was not recorded, so the two are not compared in energy.

@@ -34,3 +34,6 @@ run,commit,stage reached,outline um,BEAMS,cells,cell area mm2,utilization %,clk_
 2026-12-26-derivative-closing-trial-c3,d903a53,5_5 closing stage on run H2's 5_4_eco,2349 x 1565,124,61208,not recorded,not recorded,not recorded,not recorded,+0.011 (round 3 reading),not recorded,not recorded,"three rounds, 5 delay cells for 5 misses, one each; round 3 found nothing below +0.010 ns; 51 minutes beside other runs"
 2026-12-26-release-2-0-first-signoff,7459399 to 5_4_eco and d903a53 after it,6_final from an empty build folder (run J) and whole sign-off (run J1),2349 x 1565,124,61208,not recorded,not recorded,-0.235,-0.329,+0.010,not recorded,not run,"stages to 5_4_eco in 115.5 minutes at eight threads; SIGNOFF not reached: slack (u_gridder add_written -0.235 ns at the slow corner) and electrical (slew 2.640 ns against 2.507 ns on the net of u_column_pass/_197_) failed, and the run was stopped at 19:26; every project check passed"
 2026-12-26-release-2-0,7459399 to 5_4_eco and e0f0fec after it,6_final from an empty build folder (run J); whole sign-off with --record and with --release; every project check and the views (run J2),2349 x 1565,124,61208,1.035 (routed),53.0,+0.081,0,+0.010,not reported by the incremental router,0,"SIGNOFF PASS baghlan_bf124, 29 checks recorded with the extra DRC rules, and 30 with --release; closing stage: 1 delay cell taken out for setup, 1 slew net buffered, 2 delay cells for 2 hold misses in two rounds; recovery from datapath_reset_n +1.986 ns; shift insertion 2.692 ns; power 67.62 mW against 71.5; views built, read back and self-tested; divider-phase at the fast corner failed on its clock-delay comparison (0.051 ns against its 0.050 ns tolerance), every other project check passed"
+2026-12-27-release-1-x-rebuild,ac9d7f0 to b56a9b2,6_final of releases 1.0 to 1.2 from an empty build folder (run L),2310 x 1540,96,59781,1.013 (routed),54.2,+0.323,0,+0.023,not reported by the incremental router,0,"make final eco-final power-final THREADS=8 in 110 minutes; the three final databases keep run G's MD5 (7b0be178, 692e92e2, 9f6471b6)"
+2026-12-27-release-1-3,24b647c,release 1.3: handshake ECO on release 1.2's database and whole sign-off with --record (run L),2310 x 1540,96,59794,1.013 (routed),54.2,+0.323,0,+0.023,not reported by the incremental router,0,"13 cells added, 0 removed, 0 moved, 46 nets routed again; SIGNOFF FAIL on the power goal alone (68.05 mW against 67.0; window 12,999 ns shorter, 437 nJ less than release 1.2), now in signoff/pending, so SIGNOFF OPEN; every project check and the views passed; four earlier attempts failed on extraction, annotation, fanout and equivalence"
+2026-12-27-release-2-1,5ea4ba3 to 5_5_timing and 06d3df2 after it,"release 2.1: derivative with the handshake mend from synthesis, whole sign-off with --record, project checks and views (run M)",2349 x 1565,124,not recorded,not recorded,53.3,+0.064,0,+0.019,not reported by the incremental router,0,"SIGNOFF PASS baghlan_bf124, 28 checks; clock-sink stage buffered take_toggle (187 ps) and grid_data1[20] (176 ps); clk_core skew 0.599 ns at the slow corner; power 69.79 mW; divider phase passes at the fast corner with the rewrite offset taken off"

@@ -17,20 +17,36 @@ baghlan_bf,timed_endpoints,39754
 baghlan_bf,wire_length_um,3.26167e+06
 baghlan_bf124,bench_beams_per_image,124
 baghlan_bf124,bench_image_cycles,256
-baghlan_bf124,bench_latency_cycles,838
-baghlan_bf124,cell_area_um2,1.03521e+06
+baghlan_bf124,bench_latency_cycles,840
+baghlan_bf124,cell_area_um2,1.04565e+06
 baghlan_bf124,core_area_um2,3.67618e+06
 baghlan_bf124,die_area_um2,3.88282e+06
-baghlan_bf124,excepted_endpoints,672
+baghlan_bf124,excepted_endpoints,674
 baghlan_bf124,exceptions,12
-baghlan_bf124,hold_slack_ns,0.010085
+baghlan_bf124,hold_slack_ns,0.018747
 baghlan_bf124,max_delays_ns,6.944
 baghlan_bf124,period_ns,6.944
-baghlan_bf124,power_mw,67.6242
-baghlan_bf124,setup_slack_ns,0.080616
-baghlan_bf124,synth_cells,65874
-baghlan_bf124,timed_endpoints,42442
-baghlan_bf124,wire_length_um,3.41903e+06
+baghlan_bf124,power_mw,69.7866
+baghlan_bf124,setup_slack_ns,0.063906
+baghlan_bf124,synth_cells,66979
+baghlan_bf124,timed_endpoints,42421
+baghlan_bf124,wire_length_um,3.45783e+06
+baghlan_bf_handshake,bench_beams_per_image,96
+baghlan_bf_handshake,bench_image_cycles,256
+baghlan_bf_handshake,bench_latency_cycles,784
+baghlan_bf_handshake,cell_area_um2,1.01308e+06
+baghlan_bf_handshake,core_area_um2,3.55421e+06
+baghlan_bf_handshake,die_area_um2,3.75744e+06
+baghlan_bf_handshake,excepted_endpoints,674
+baghlan_bf_handshake,exceptions,12
+baghlan_bf_handshake,hold_slack_ns,0.023114
+baghlan_bf_handshake,max_delays_ns,6.944
+baghlan_bf_handshake,period_ns,6.944
+baghlan_bf_handshake,power_mw,68.0539
+baghlan_bf_handshake,setup_slack_ns,0.322732
+baghlan_bf_handshake,synth_cells,64753
+baghlan_bf_handshake,timed_endpoints,39733
+baghlan_bf_handshake,wire_length_um,3.26381e+06
 baghlan_bf_power,bench_beams_per_image,96
 baghlan_bf_power,bench_image_cycles,256
 baghlan_bf_power,bench_latency_cycles,782
