@@ -327,9 +327,10 @@ reset, 2026-12-27").
        clk_reg edge of the reset, where the specification's bench allows
        three.
      - medium
-     - The port's handshake keeps its timing. The core instead needs the
-       echo low for two cycles, so the request level that the port drops at
-       the edge where the echo falls is seen low first.
+     - The port takes the read data at the same edge as before, and the
+       echo is its synchronized done level. The core instead needs the echo
+       low for two cycles, so the request level that the port drops at the
+       edge where the echo falls is seen low first.
      - test=reset_core, seeds 1 to 30: 17 failed on release 1.3's sources
        and 16 on the derivative's with the second mend
    * - RH-6
