@@ -88,7 +88,9 @@ every project check passed, the divider-phase simulation at the fast corner
 among them, and ``make d124-views-selftest`` built, read back and
 self-tested its nine views. Setup is +0.064 ns and hold +0.019 ns at worst,
 the clk_core skew at the slow corner 0.599 ns against 0.6 ns, and power
-69.79 mW against the goal of 71.5 mW. ``--release`` was not run on it.
+69.79 mW against the goal of 71.5 mW. ``signoff run
+signoff/baghlan_bf124.toml --release`` on its final database gave SIGNOFF
+PASS with 29 checks.
 Release 2.0 stays buildable at commit e0f0fec.
 
 Known weaknesses of releases 1.3 and 2.1:

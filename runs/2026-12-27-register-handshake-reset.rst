@@ -304,8 +304,10 @@ the fast corner the divider-phase check now takes the wire delay that its
 own SDF rewrite adds off each probe's clock delay before it compares it with
 the timer, within the unchanged 0.050 ns. ``make d124-views-selftest`` built
 the nine views from the final database, read each back and saw each
-read-back fail on its damaged copy. ``signoff run --release`` was not run
-on release 2.1.
+read-back fail on its damaged copy. ``signoff run
+signoff/baghlan_bf124.toml --release`` on the same database then gave
+``SIGNOFF PASS baghlan_bf124: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults``.
 
 The clk_core skew at the slow corner, 0.599 ns, is 1 ps inside the 0.6 ns
 limit. The power reads 2.17 mW above release 2.0's, as release 1.3's does

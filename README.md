@@ -57,8 +57,9 @@ are 5ea4ba3's. It gave SIGNOFF PASS with 28 checks (the lock is not
 applicable in a clone without ../shared beside it; `signoff lock` passes in
 the working checkout), every project check passed, the divider-phase
 simulation at the fast corner among them, and `make d124-views-selftest`
-built, read back and self-tested its nine views. `--release` was not run on
-release 2.1.
+built, read back and self-tested its nine views. On the same database
+`signoff run signoff/baghlan_bf124.toml --release` gave SIGNOFF PASS with 29
+checks.
 
 The release notes, [doc/releases.rst](doc/releases.rst), give each release's
 change, commit, run and known weaknesses, and the derivative's.
@@ -129,8 +130,7 @@ power ECO, release 1.3's register handshake ECO, release 2.1, the hand-off
 views, the hand-written pin order, and the project's own checks.
 
 Open: release 1.3's power goal, listed in signoff/pending with its figure
-and cause (see Status). Release 2.1 has passed sign-off but not the
-`--release` run. Releases 1.0 to 1.2 and 2.0 stay buildable and carry the
+and cause (see Status). Releases 1.0 to 1.2 and 2.0 stay buildable and carry the
 register handshake fault. Release 2.0's flow and configuration are those of
 commit e0f0fec, which rebuilds it; main now builds release 2.1 with `make
 signoff-124`. The known weaknesses of every release are listed in the
