@@ -642,8 +642,9 @@ resets the clk_reg domain. A resynchronization resets the datapath only.
      - control_registers, the active table sets, pending swaps, the sample
        time count, the core side of the register handshake
    * - reg_rst_n
-     - register_port on clk_reg
-     - everything on clk_core
+     - register_port on clk_reg except the held access
+     - the held access (address, write flag and data) and everything on
+       clk_core
 
 In functional mode rst_n is sampled by a two-stage synchronizer on clk_core
 for assertion and release, because the tables must keep their contents. The

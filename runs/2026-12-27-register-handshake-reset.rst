@@ -313,3 +313,16 @@ The clk_core skew at the slow corner, 0.599 ns, is 1 ps inside the 0.6 ns
 limit. The power reads 2.17 mW above release 2.0's, as release 1.3's does
 above release 1.2's, because the workload's window is shorter; release 2.0's
 workload energy was not recorded, so the two are not compared in energy.
+
+Two statements were brought into line with the mend after these runs, with
+no change to the design and no new run. The specification's reset table now
+keeps the held access through reg_rst_n, as its own paragraph on reg_rst_n
+says. The crossing reason of the read data said that the core writes it
+only while it has seen the done echo low for two cycles. A table access
+whose request level falls while it waits still takes the table's reply, and
+the reply can come while the echo is high after a port reset (a calibration
+read cut 100 ns after its request level rose, with div_sync pulses every
+second core cycle keeping the tables quiet, takes its reply about 265 ns into
+reg_rst_n). The port cannot take that value, because it takes read data only
+once the done level of its own access has come through, and the reason now
+says so.

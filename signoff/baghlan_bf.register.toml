@@ -16,4 +16,4 @@ reason = "loaded on clk_reg only where a request level rises after the done leve
 scheme = "qualified"
 from = ["u_control_registers.access_read_data"]
 to = ["u_register_port.reg_rdata"]
-reason = "written on clk_core only at a start or a table reply, while the core has seen the done echo (u_done_sync's output) low for two cycles; the echo rises a clk_reg cycle before the port can take the data, so the port takes it behind u_done_sync only while it is held"
+reason = "written on clk_core at a start, which needs the done echo (u_done_sync's output) low for two cycles, or at a table reply; the port takes it behind u_done_sync only once the done level of its own access has come through, and from the done level's rise until the echo falls the core writes nothing"
