@@ -317,11 +317,11 @@ workload energy was not recorded, so the two are not compared in energy.
 Two statements were brought into line with the mend after these runs, with
 no change to the design and no new run. The specification's reset table now
 keeps the held access through reg_rst_n, as its own paragraph on reg_rst_n
-says. The crossing reason of the read data said that the core writes it
-only while it has seen the done echo low for two cycles. A table access
-whose request level falls while it waits still takes the table's reply, and
-the reply can come while the echo is high after a port reset, for example a
+says. The crossing reason of the read data said that the core writes it only
+while it has seen the done echo low for two cycles. A table access whose
+request level falls while it waits still takes the table's reply, and the
+reply can come while the echo is high after a port reset, for example a
 calibration read cut by reg_rst_n while div_sync pulses every second core
-cycle keep the tables quiet. No simulation of that case was run. The port cannot take that value, because it takes read data only
-once the done level of its own access has come through, and the reason now
-says so.
+cycle keep the tables quiet. No simulation of that case was run. The port
+cannot take that value, because it takes read data only once the done level
+of its own access has come through, and the reason now says so.
