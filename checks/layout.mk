@@ -38,10 +38,12 @@ define layout_report
 endef
 
 .PHONY: check-layout check-clocks check-crossings crossing-report check-tm2 check-floorplan-final
+.PHONY: check-macro-edges check-antenna-strict
 .PHONY: check-layout-selftest selftest-clocks selftest-crossings selftest-tm2 selftest-floorplan
+.PHONY: selftest-macro-edges selftest-antenna-strict
 
 # With make -k every corner and mode runs even after one has failed.
-check-layout: check-clocks check-crossings check-tm2 check-floorplan-final
+check-layout: check-clocks check-crossings check-tm2 check-floorplan-final check-macro-edges check-antenna-strict
 
 check-clocks: $(foreach session,$(LAYOUT_SESSIONS),$(LAYOUT_OUT)/$(LAYOUT_STAGE).clocks.$(session).txt)
 
@@ -50,6 +52,10 @@ check-crossings: crossing-report
 check-tm2: $(LAYOUT_OUT)/$(notdir $(basename $(LAYOUT_GDS))).tm2.txt
 
 check-floorplan-final: $(LAYOUT_OUT)/$(LAYOUT_STAGE).floorplan.txt
+
+check-macro-edges: $(LAYOUT_OUT)/$(notdir $(basename $(LAYOUT_GDS))).macro_edges.txt
+
+check-antenna-strict: $(LAYOUT_OUT)/$(notdir $(basename $(LAYOUT_GDS))).antenna_strict.txt
 
 # The final stage writes its SPEF beside the database.
 $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
@@ -78,6 +84,21 @@ $(LAYOUT_OUT)/%.tm2.txt: $(LAYOUT_GDS) scripts/check_tm2.py
 	@test -n "$(LAYOUT_PYTHON)" || { echo "check_tm2: FAIL, PYTHON_EXE names no Python with KLayout"; exit 1; }
 	$(call layout_report,check_tm2,$(LAYOUT_PYTHON) scripts/check_tm2.py --top baghlan_bf $<)
 
+# signoff's drc takes the kit's SRAMs as black boxes, so what lies inside two of them where they
+# come close is not checked. This check cuts each such seam out of the GDS with both macros' own
+# shapes and runs the kit's main and maximal decks on it.
+$(LAYOUT_OUT)/%.macro_edges.txt: $(LAYOUT_GDS) scripts/check_macro_edges.py
+	@test -n "$(LAYOUT_PYTHON)" || { echo "check_macro_edges: FAIL, PYTHON_EXE names no Python with KLayout"; exit 1; }
+	$(call layout_report,check_macro_edges,$(LAYOUT_PYTHON) scripts/check_macro_edges.py --top baghlan_bf \
+		--out $(LAYOUT_OUT)/macro_edges --threads $(LAYOUT_THREADS) $<)
+
+# Neither check_antennas nor the kit's antenna deck sees an SRAM's own wire and gates with a driver
+# that joins the net only on a higher layer. The stricter copy of the deck does, on the whole GDS.
+$(LAYOUT_OUT)/%.antenna_strict.txt: $(LAYOUT_GDS) scripts/check_antenna_strict.py
+	@test -n "$(LAYOUT_PYTHON)" || { echo "check_antenna_strict: FAIL, PYTHON_EXE names no Python with KLayout"; exit 1; }
+	$(call layout_report,check_antenna_strict,$(LAYOUT_PYTHON) scripts/check_antenna_strict.py --top baghlan_bf \
+		--out $(LAYOUT_OUT)/antenna_strict --threads $(LAYOUT_THREADS) $<)
+
 $(LAYOUT_OUT)/$(LAYOUT_STAGE).floorplan.txt: $(LAYOUT_ODB) scripts/check_floorplan.py $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/setup.tcl
 	$(call layout_report,check_floorplan,openroad -python -no_splash scripts/check_floorplan.py $< \
 		--flow $(LAYOUT_FLOW) --target 52 --band 3 --ceiling 70)
@@ -90,7 +111,8 @@ LAYOUT_SELFTEST = $(LAYOUT_OUT)/selftest
 LAYOUT_EXPECT = checks/layout/expect.sh
 LAYOUT_TIGHT_LIMITS = INSERTION_LIMIT=0.5 SKEW_LIMIT=0.001 CROSSING_SKEW_LIMIT=0.001 MAX_SLEW=0.01
 
-check-layout-selftest: selftest-clocks selftest-crossings selftest-tm2 selftest-floorplan
+check-layout-selftest: selftest-clocks selftest-crossings selftest-tm2 selftest-floorplan selftest-macro-edges \
+		selftest-antenna-strict
 	@echo "check-layout-selftest: every check failed where it must"
 
 selftest-clocks: $(LAYOUT_SELFTEST_ODB) scripts/check_clocks.tcl checks/layout/clock_session.tcl
@@ -130,3 +152,25 @@ selftest-floorplan: $(LAYOUT_SELFTEST_ODB) scripts/check_floorplan.py checks/lay
 		openroad -python -no_splash scripts/check_floorplan.py $(LAYOUT_SELFTEST)/damaged.odb \
 		--flow flow/baghlan_bf --target 52 --band 3 --ceiling 70
 	@rm -f $(LAYOUT_SELFTEST)/damaged.odb
+
+# Two of the kit's SRAMs back to back, as rows 2 and 3 stood until release 1.4, and 0.68 um apart.
+# The self-test runs the main deck alone, where NW.b and M2.b lie, to keep CI short.
+selftest-macro-edges: scripts/check_macro_edges.py checks/layout/macro_edge_cases.py
+	@test -n "$(LAYOUT_PYTHON)" || { echo "selftest: FAIL, PYTHON_EXE names no Python with KLayout"; exit 1; }
+	@$(LAYOUT_PYTHON) checks/layout/macro_edge_cases.py $(LAYOUT_SELFTEST)/macro_edges --gap 0 --gap 0.68
+	@$(LAYOUT_EXPECT) fail $(LAYOUT_SELFTEST)/macro_edges_abutted.log 'FAIL  seam 0 main NW.b' 'FAIL  seam 0 main M2.b' -- \
+		$(LAYOUT_PYTHON) scripts/check_macro_edges.py --decks main --threads $(LAYOUT_THREADS) \
+		--out $(LAYOUT_SELFTEST)/macro_edges/abutted $(LAYOUT_SELFTEST)/macro_edges/macros_0.00.gds
+	@$(LAYOUT_EXPECT) pass $(LAYOUT_SELFTEST)/macro_edges_apart.log '^seam 0 main: 0 markers in the band' -- \
+		$(LAYOUT_PYTHON) scripts/check_macro_edges.py --decks main --threads $(LAYOUT_THREADS) \
+		--out $(LAYOUT_SELFTEST)/macro_edges/apart $(LAYOUT_SELFTEST)/macro_edges/macros_0.68.gds
+
+selftest-antenna-strict: scripts/check_antenna_strict.py checks/layout/antenna_cases.py
+	@test -n "$(LAYOUT_PYTHON)" || { echo "selftest: FAIL, PYTHON_EXE names no Python with KLayout"; exit 1; }
+	@$(LAYOUT_PYTHON) checks/layout/antenna_cases.py $(LAYOUT_SELFTEST)/antenna
+	@$(LAYOUT_EXPECT) fail $(LAYOUT_SELFTEST)/antenna_plate.log 'FAIL  Ant.b_Metal1: 1 markers' 'ratio 1430.8' -- \
+		$(LAYOUT_PYTHON) scripts/check_antenna_strict.py --out $(LAYOUT_SELFTEST)/antenna/plate \
+		$(LAYOUT_SELFTEST)/antenna/antenna_plate.gds
+	@$(LAYOUT_EXPECT) pass $(LAYOUT_SELFTEST)/antenna_diode.log '^0 antenna markers' -- \
+		$(LAYOUT_PYTHON) scripts/check_antenna_strict.py --out $(LAYOUT_SELFTEST)/antenna/diode \
+		$(LAYOUT_SELFTEST)/antenna/antenna_diode.gds
