@@ -253,6 +253,7 @@ power-sources: $(B)/2_2_floorplan.odb
 include flow/baghlan_bf/resync.mk
 include flow/baghlan_bf/power.mk
 include flow/baghlan_bf/handshake.mk
+include flow/baghlan_bf/sram.mk
 include flow/baghlan_bf124/derivative.mk
 include checks/layout.mk
 include checks/pins.mk
@@ -268,21 +269,23 @@ check-selftest: check-layout-selftest check-pins-selftest check-netlist-selftest
 # Whole sign-off, then the project's own checks
 # Release 1.0's database is built first. Its sign-off then runs while the release 1.1 ECO is built
 # on it, release 1.1's sign-off while the release 1.2 power ECO is built on release 1.1, and so on
-# to release 1.3's handshake ECO. The project's checks then run on all four databases side by side,
+# to release 1.4's SRAM ECO. The project's checks then run on all five databases side by side,
 # whatever the verdicts. Release 1.0 fails the divider-phase pairs of pulses, the fault that
 # release 1.1 mends, so its database runs the single pulses only. make fails if any of them failed.
 # SIGNOFF_FLAGS=--record records the figures in runs/signoff.csv.
-SIGNOFF_RUNS := $(DESIGN) $(ECO) $(POWER) $(HANDSHAKE) project-checks eco-checks power-checks handshake-checks
+SIGNOFF_RUNS := $(DESIGN) $(ECO) $(POWER) $(HANDSHAKE) $(SRAM) project-checks eco-checks power-checks handshake-checks \
+	sram-checks
 
 signoff: $(B)/6_final.odb $(B)/6_final.gds
-	$(MAKE) -j4 signoff-release-1.0 eco-signoff power-signoff handshake-signoff
+	$(MAKE) -j5 signoff-release-1.0 eco-signoff power-signoff handshake-signoff sram-signoff
 	{ $(MAKE) -k -j3 project-checks DIVIDER_CASES=single > $(BUILD)/signoff/project-checks.log 2>&1; \
 		echo $$? > $(BUILD)/signoff/project-checks.status; } & \
 	{ $(MAKE) -k eco-checks > $(BUILD)/signoff/eco-checks.log 2>&1; echo $$? > $(BUILD)/signoff/eco-checks.status; } & \
 	{ $(MAKE) -k power-checks > $(BUILD)/signoff/power-checks.log 2>&1; echo $$? > $(BUILD)/signoff/power-checks.status; } & \
 	{ $(MAKE) -k handshake-checks > $(BUILD)/signoff/handshake-checks.log 2>&1; echo $$? > $(BUILD)/signoff/handshake-checks.status; } & \
+	{ $(MAKE) -k sram-checks > $(BUILD)/signoff/sram-checks.log 2>&1; echo $$? > $(BUILD)/signoff/sram-checks.status; } & \
 	wait; cat $(BUILD)/signoff/project-checks.log $(BUILD)/signoff/eco-checks.log $(BUILD)/signoff/power-checks.log \
-		$(BUILD)/signoff/handshake-checks.log
+		$(BUILD)/signoff/handshake-checks.log $(BUILD)/signoff/sram-checks.log
 	@for run in $(SIGNOFF_RUNS); do echo "$$run: exit $$(cat $(BUILD)/signoff/$$run.status)"; done
 	@exit $$(cat $(foreach run,$(SIGNOFF_RUNS),$(BUILD)/signoff/$(run).status) | sort -n | tail -1)
 

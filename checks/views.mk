@@ -1,11 +1,11 @@
 # Hand-off views for chip integration, each read back once, and their self-test
 
-# The views follow the latest release, 1.3, whose database the handshake ECO writes.
-# VIEWS_BUILD=build/baghlan_bf_power gives release 1.2's, build/baghlan_bf_resync release 1.1's and
-# build/baghlan_bf release 1.0's. The derivative's make d124-views sets VIEWS_BUILD and FLOW_DIR to
-# its own.
-VIEWS_BUILD ?= $(H)
-VIEWS_FINAL ?= make handshake-final
+# The views follow the latest release, 1.4, whose database the SRAM ECO writes.
+# VIEWS_BUILD=build/baghlan_bf_handshake gives release 1.3's, build/baghlan_bf_power release 1.2's,
+# build/baghlan_bf_resync release 1.1's and build/baghlan_bf release 1.0's. The derivative's make
+# d124-views sets VIEWS_BUILD and FLOW_DIR to its own.
+VIEWS_BUILD ?= $(S)
+VIEWS_FINAL ?= make sram-final
 VIEWS_DIR = $(VIEWS_BUILD)/views
 VIEWS_ODB ?= $(VIEWS_BUILD)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_BUILD)/6_final.gds
