@@ -94,6 +94,8 @@ $(LAYOUT_OUT)/%.macro_edges.txt: $(LAYOUT_GDS) scripts/check_macro_edges.py
 
 # Neither check_antennas nor the kit's antenna deck sees an SRAM's own wire and gates with a driver
 # that joins the net only on a higher layer. The stricter copy of the deck does, on the whole GDS.
+# A metal ratio up to 220 against the rule's 200 stands in that copy, as signoff's closing notes
+# say, and is printed.
 $(LAYOUT_OUT)/%.antenna_strict.txt: $(LAYOUT_GDS) scripts/check_antenna_strict.py
 	@test -n "$(LAYOUT_PYTHON)" || { echo "check_antenna_strict: FAIL, PYTHON_EXE names no Python with KLayout"; exit 1; }
 	$(call layout_report,check_antenna_strict,$(LAYOUT_PYTHON) scripts/check_antenna_strict.py --top baghlan_bf \
@@ -174,3 +176,7 @@ selftest-antenna-strict: scripts/check_antenna_strict.py checks/layout/antenna_c
 	@$(LAYOUT_EXPECT) pass $(LAYOUT_SELFTEST)/antenna_diode.log '^0 antenna markers' -- \
 		$(LAYOUT_PYTHON) scripts/check_antenna_strict.py --out $(LAYOUT_SELFTEST)/antenna/diode \
 		$(LAYOUT_SELFTEST)/antenna/antenna_diode.gds
+	@$(LAYOUT_EXPECT) pass $(LAYOUT_SELFTEST)/antenna_margin.log '^Ant.b_Metal1: 1 markers at ratios up to 220, which stand' \
+		'ratio 210.0' '^0 antenna markers' -- \
+		$(LAYOUT_PYTHON) scripts/check_antenna_strict.py --out $(LAYOUT_SELFTEST)/antenna/margin \
+		$(LAYOUT_SELFTEST)/antenna/antenna_margin.gds
