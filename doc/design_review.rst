@@ -341,6 +341,47 @@ reset, 2026-12-27").
      - A synchronizer's first stage ends no segment of a chain.
      - sign-off's crossing check on the derivative's placed database
 
+SRAM seam and antennas
+----------------------
+
+Two faults of the layout of releases 1.0 to 1.3 lie where sign-off does not
+look: signoff's drc takes the kit's SRAMs as black boxes, and check_antennas
+reads their pins from the LEF. The kit's main and maximal DRC decks, run on
+the seam of each pair of SRAMs with both SRAMs' own shapes, and the stricter
+copy of the kit's antenna deck on the whole GDS showed them. Release 1.4
+mends both (run record "Release 1.4 SRAM seam and antenna ECO, 2026-12-27").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - SA-1
+     - Rows 2 and 3 meet with no gap. The kit's SRAMs draw NWell up to their
+       top edge and Metal2 to within 0.03 um of it, so at both seams NWell
+       notches break NW.b and Metal2 shapes 0.06 um apart break M2.b: 4 and
+       1,034 markers a seam.
+     - high
+     - The image banks of row 3 move 0.68 um south with their macro grid's
+       straps and vias, the most that keeps their halo clear of the row
+       below.
+     - check_macro_edges on every release's GDS, and its self-test with two
+       SRAMs back to back and 0.68 um apart
+   * - SA-2
+     - Four SRAM input nets, inside u_grid_buffer1 (two), u_beam_table and
+       u_image_bank1, reach cumulative antenna ratios of 204 to 225 from
+       Metal3 up, counted with the SRAM's own wire and gates, because their
+       driver joins the net only on a higher layer.
+     - medium
+     - A diode on each net that logic drives into an SRAM, one for each
+       SRAM that it enters, within the fanout limit.
+     - check_antenna_strict on every release's GDS, and its self-test with a
+       gate under a Metal1 plate, alone and with a diode
+
 Derivative at 124 beam slots
 ----------------------------
 

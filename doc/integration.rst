@@ -42,15 +42,23 @@ Release 1.3 is a register handshake ECO on release 1.2's database (run record
 one side alone did to the register port (section Resets), adds four registers
 and nine other cells beside u_control_registers and u_register_port, and ties
 the reset of the port's held access high. Pins, outline and every other
-cell's place stay as in release 1.2. The hand-off views of ``make views``
-come from release 1.3's database. Clock and power figures below are release
-1.2's unless said otherwise; release 1.3's are in its run record.
+cell's place stay as in release 1.2. Clock and power figures below are
+release 1.2's unless said otherwise; release 1.3's are in its run record.
+
+Release 1.4 is an SRAM seam and antenna ECO on release 1.3's database (run
+record "Release 1.4 SRAM seam and antenna ECO, 2026-12-27"). It moves the
+image banks of row 3 0.68 um south, so that they no longer touch the
+transposes of row 2, adds an antenna diode to each net that logic drives
+into an SRAM, and buffers 14 SRAM input pins. Logic, pins, outline and every
+other cell's place stay as in release 1.3, and its clock figures are release
+1.3's within 12 ps. The hand-off views of ``make views`` come from release
+1.4's database.
 
 The derivative at 124 beam slots, level baghlan_bf124, is a second product
 beside releases 1.x, release 2.0. It has release 1.1's function, ports,
 port budgets, clocks, register map and pin order, and an outline of its own.
 Its detection block must take words at a higher rate (section Beam rate).
-Every other figure in these notes belongs to releases 1.0 to 1.3 and holds
+Every other figure in these notes belongs to releases 1.0 to 1.4 and holds
 only for them: outline, pin positions, clock and power figures, scan chains
 and views. The Baghlan-BF 2.0 integration notes give release 2.0's figures,
 from its release run.
@@ -979,7 +987,8 @@ therefore cover the block.
 
 For information, every macro has a halo of 40 um in which no placement row
 and no cell lies, and the two macros of each row are 70 um apart. The macros
-sit as follows, in um:
+sit as follows, in um. Release 1.4 moves the image banks of row 3 0.68 um
+south, so that they no longer touch the transposes of row 2.
 
 .. list-table::
    :header-rows: 1
@@ -987,46 +996,57 @@ sit as follows, in um:
    * - instance
      - orientation
      - x
-     - y
+     - y, releases 1.0 to 1.3
+     - y, release 1.4
    * - u_grid_buffer0/u_macro
      - R0
      - 860.02 to 1562.85
+     - 1427.95 to 1564.92
      - 1427.95 to 1564.92
    * - u_grid_buffer1/u_macro
      - R0
      - 1632.85 to 2335.68
      - 1427.95 to 1564.92
+     - 1427.95 to 1564.92
    * - u_transpose0/u_macro
      - MX
      - 860.02 to 1562.85
+     - 793.80 to 930.77
      - 793.80 to 930.77
    * - u_transpose1/u_macro
      - MX
      - 1632.85 to 2335.68
      - 793.80 to 930.77
+     - 793.80 to 930.77
    * - u_image_bank0/u_macro
      - R0
      - 860.02 to 1562.85
      - 656.83 to 793.80
+     - 656.15 to 793.12
    * - u_image_bank1/u_macro
      - R0
      - 1632.85 to 2335.68
      - 656.83 to 793.80
+     - 656.15 to 793.12
    * - u_image_bank2/u_macro
      - MX
      - 860.02 to 1562.85
+     - 26.46 to 163.43
      - 26.46 to 163.43
    * - u_image_bank3/u_macro
      - MX
      - 1632.85 to 2335.68
      - 26.46 to 163.43
+     - 26.46 to 163.43
    * - u_cal_table/u_macro
      - R0
      - 25.44 to 442.08
      - 1446.14 to 1564.92
+     - 1446.14 to 1564.92
    * - u_beam_table/u_macro
      - R90
      - 25.44 to 144.22
+     - 581.66 to 1366.14
      - 581.66 to 1366.14
 
 Views

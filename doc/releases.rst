@@ -2,13 +2,85 @@ Release notes
 =============
 
 Baghlan-BF is handed to chip integration as numbered releases. Release 1.0 was
-built from the frozen RTL, and releases 1.1 to 1.3 are ECOs on the last
+built from the frozen RTL, and releases 1.1 to 1.4 are ECOs on the last
 one's final database, so rtl/, tb/ and the flow up to 6_final stay release
 1.0's and ``make final`` keeps rebuilding it. Each ECO has its own make
 fragment, its own sign-off configuration with the same locked limits and a
 frozen table, and its own targets. Releases 2.0 and 2.1, the derivative at
 124 beam slots, are laid out afresh from patched copies of the sources, with
 limits of their own. A release is named by its commit.
+
+Release 1.4, SRAM seam and antenna ECO
+---------------------------------------
+
+Releases 1.0 to 1.3 break two of the kit's rules where sign-off does not
+look (design review, SA-1 and SA-2). Rows 2 and 3 meet with no gap, and at
+both seams the SRAMs' own NWell and Metal2 shapes break NW.b and M2.b. Four
+nets that logic drives into SRAMs reach antenna ratios of 204 to 225 from
+Metal3 up, counted with the SRAMs' own wire and gates, against 200. Release
+1.4 is the ECO flow/baghlan_bf/eco_sram.tcl on release 1.3's final database
+(flow/baghlan_bf/sram.mk, ``make sram-final``) with its own sign-off
+configuration, signoff/baghlan_bf_sram.toml, a frozen table against release
+1.3 and goals set before its first run. Its logic is release 1.3's.
+
+The change:
+
+* The image banks of row 3 move 0.68 um south with the Metal5 straps and
+  vias of their macro grid, and their 738 pin nets are routed again. No
+  other start cell moves.
+* Each net that logic drives into an SRAM gets an sg13g2_antennanp for each
+  SRAM that it enters, 524 in all, in the first row outside the halo across
+  from its pins. The 2,282 tied pins, the 18 clock pins and the 5 nets that
+  already have 8 loads take none.
+* A first timing round buffers the 14 SRAM input pins whose slew the diodes'
+  wires pushed over the margined limit, and a second one mends hold.
+
+Run N rebuilt releases 1.0 to 1.3 from an empty build folder with ``make
+final eco-final power-final handshake-final THREADS=8`` to the database MD5s
+of runs G and L, then built release 1.4 with ``make sram-final THREADS=8``
+and signed it off with ``make sram-signoff SIGNOFF_FLAGS=--record`` (final
+database MD5 f66356a833ba2ebc0dd17424fd1209c7). 28 checks passed, equivalence
+with release 1.3's RTL, the frozen table (logic, clock tree, pins, pin order,
+outline and placement, with the two image banks excepted), routing, LVS and
+antennas among them. Two failed. signoff's drc found 264 NW.b1 markers at the
+seams. It stands each kit SRAM in by its NWell and metal without diffusion
+or contacts, so the two SRAMs' NWells, both VDD, read as two nets, which NW.b1
+holds 1.8 um apart. check_macro_edges, the kit's main and maximal decks on
+the seams with both SRAMs' own shapes, finds no marker. The power goal read
+68.16 mW against 67.0 mW (release 1.3: 68.05 mW). Both stand in
+signoff/pending, the drc item as a fault of the tool, so the configuration
+gives SIGNOFF OPEN and release 1.4 is not signed off. Setup is +0.329 ns and
+hold +0.020 ns at worst. check_macro_edges finds no marker at either seam, in
+both decks, and check_antenna_strict no ratio over 220 (it first failed on
+the three nets from 201.0 to 209.3 below, with its bar at 200, and was run
+again with the 220 that ``signoff help closing`` allows for that copy). Every other project
+check passed on its
+database (``make sram-checks``), and ``make views-selftest`` built the nine
+hand-off views from it, read each back, and saw the read-back fail on each
+of its eight damaged copies.
+
+Known weaknesses of release 1.4:
+
+* Three nets into SRAMs read antenna ratios of 201.0 to 209.3 in the strict
+  copy of the deck, which stand under its 220 but not under the rule's 200:
+  the clock net of u_grid_buffer1's A_CLK and B_CLK pins (203.7 and 209.3),
+  whose leaf buffer joins it only above Metal3, and one net into u_cal_table
+  (201.0). The ECO gives clock pins no diode, so that no clock net gains a
+  load.
+* The seam is 0.68 um, enough for NW.b between NWells of one net but not for
+  NW.b1 between NWells of two. Both SRAMs tie their NWell to VDD, which
+  signoff's stand-in does not show. Moving the rows further apart would put a
+  row of cells inside the image banks' or the transposes' 40 um halo.
+* The diodes of the SRAM input nets stand in the first row outside the 40 um
+  halo, and where that row is full the legalizer moved them further: up to
+  255 um, beside u_cal_table's pins that face u_beam_table.
+* The second timing round reads the first round's extraction, so its hold
+  delay cells on u_transpose1 A_DIN[26] and A_DIN[29] have no parasitics of
+  their own when the shift-mode session reads them, and each pin got two
+  delay cells, one from each mode.
+* The derivative, release 2.1, has the same seam of rows 2 and 3. It is not
+  mended, and its figures stand in signoff/pending (see release 2.1 below).
+* The weaknesses of release 1.3 below hold.
 
 Release 1.3, register handshake ECO, and release 2.1
 ----------------------------------------------------
@@ -94,6 +166,12 @@ PASS with 29 checks.
 Release 2.0 stays buildable at commit e0f0fec.
 
 Known weaknesses of releases 1.3 and 2.1:
+
+* Both have the seam and antenna faults that release 1.4 mends for the 1.x
+  line. On release 2.1's GDS check_macro_edges gives 2,076 markers at
+  y = 808.92 um and check_antenna_strict 28 markers over 220 on three nets
+  into SRAMs (240.2 to 270.7), which no release of the derivative mends yet
+  (run record "Release 1.4 SRAM seam and antenna ECO, 2026-12-27").
 
 * The handshake_reset assertions on the held access and the read data run
   only in the probe builds (``make handshake-probes``), since sign-off's

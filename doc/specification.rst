@@ -858,6 +858,15 @@ and 3 back to back in the middle, so the two logic bands each get
      - MX
      - north, band B
 
+Seam of rows 2 and 3. The kit's SRAMs draw NWell up to their top edge and
+Metal2 to within 0.03 um of it, so two of them must not touch there. In
+releases 1.0 to 1.3 rows 2 and 3 meet with no gap, and NWell notches and
+Metal2 shapes across the seam break NW.b (0.62 um) and M2.b (0.21 um). Release
+1.4 moves the image banks of row 3 0.68 um south, with the Metal5 straps and
+vias of their macro grid. That is the largest step that keeps their 40 um
+halo clear of the row below, whose top lies 0.69 um under the halo's edge, so
+no other cell moves.
+
 West column. The column takes the core width that the rows leave, 2310.2 -
 1515.7 = 794.6 um (584 um at the first outline), and it moves with the
 outline (the review's DR-7). It holds the clock, reset and test logic at the southwest
@@ -963,6 +972,22 @@ the layout has no TopMetal2.
 Static drop must stay within 3% of 1.2 V, 36 mV, on VDD and on VSS. The drop
 analysis feeds the grid where the chip's TopMetal2 straps will cross the
 TopMetal1 straps, at the pitch that the integration notes state.
+
+Antennas
+--------
+
+check_antennas reads an SRAM input from the SRAM's LEF, so it does not see
+the SRAM's own wire and gates, and a net whose driver joins it only on a
+higher layer can break the antenna rule inside the SRAM. From release 1.4
+each net that logic drives into an SRAM carries an sg13g2_antennanp for each
+SRAM that it enters, in the first row outside the halo across from the middle
+of its pins there. A net that already has the Liberty fanout limit of 8 loads
+takes none. Tied pins and clock pins take none either, since their tie cell
+or leaf buffer joins the net at Metal1. Neither do the gates that the SRAM
+outputs drive, which stand in the first row outside the halo on short nets
+that the SRAM's own output drives. The kit's antenna deck, in a copy that counts a driver or diode
+only from the layer at which it joins the net, checks the whole GDS, SRAMs
+included.
 
 Size
 ----

@@ -79,3 +79,19 @@ baghlan_bf_resync,setup_slack_ns,0.316571
 baghlan_bf_resync,synth_cells,64200
 baghlan_bf_resync,timed_endpoints,39754
 baghlan_bf_resync,wire_length_um,3.26027e+06
+baghlan_bf_sram,bench_beams_per_image,96
+baghlan_bf_sram,bench_image_cycles,256
+baghlan_bf_sram,bench_latency_cycles,784
+baghlan_bf_sram,cell_area_um2,1.0162e+06
+baghlan_bf_sram,core_area_um2,3.55421e+06
+baghlan_bf_sram,die_area_um2,3.75744e+06
+baghlan_bf_sram,excepted_endpoints,674
+baghlan_bf_sram,exceptions,12
+baghlan_bf_sram,hold_slack_ns,0.019709
+baghlan_bf_sram,max_delays_ns,6.944
+baghlan_bf_sram,period_ns,6.944
+baghlan_bf_sram,power_mw,68.1595
+baghlan_bf_sram,setup_slack_ns,0.329324
+baghlan_bf_sram,synth_cells,64753
+baghlan_bf_sram,timed_endpoints,39733
+baghlan_bf_sram,wire_length_um,3.26744e+06
