@@ -35,29 +35,31 @@ The change:
 * A first timing round buffers the 14 SRAM input pins whose slew the diodes'
   wires pushed over the margined limit, and a second one mends hold.
 
-Run N rebuilt releases 1.0 to 1.3 from an empty build folder with ``make
-final eco-final power-final handshake-final THREADS=8`` to the database MD5s
-of runs G and L, then built release 1.4 with ``make sram-final THREADS=8``
-and signed it off with ``make sram-signoff SIGNOFF_FLAGS=--record`` (final
-database MD5 f66356a833ba2ebc0dd17424fd1209c7). 28 checks passed, equivalence
-with release 1.3's RTL, the frozen table (logic, clock tree, pins, pin order,
+Release 1.4's flow and sign-off configuration are those of commit 7443ef2,
+and the project's checks those of commit 40fb1a2. Run N rebuilt releases 1.0
+to 1.3 from an empty build folder with ``make final eco-final power-final
+handshake-final THREADS=8`` to the database MD5s of runs G and L, then built
+release 1.4 with ``make sram-final THREADS=8`` and signed it off with ``make
+sram-signoff SIGNOFF_FLAGS=--record`` (final database MD5
+f66356a833ba2ebc0dd17424fd1209c7). 28 checks passed, equivalence with
+release 1.3's RTL, the frozen table (logic, clock tree, pins, pin order,
 outline and placement, with the two image banks excepted), routing, LVS and
 antennas among them. Two failed. signoff's drc found 264 NW.b1 markers at the
 seams. It stands each kit SRAM in by its NWell and metal without diffusion
 or contacts, so the two SRAMs' NWells, both VDD, read as two nets, which NW.b1
-holds 1.8 um apart. check_macro_edges, the kit's main and maximal decks on
-the seams with both SRAMs' own shapes, finds no marker. The power goal read
-68.16 mW against 67.0 mW (release 1.3: 68.05 mW). Both stand in
-signoff/pending, the drc item as a fault of the tool, so the configuration
-gives SIGNOFF OPEN and release 1.4 is not signed off. Setup is +0.329 ns and
-hold +0.020 ns at worst. check_macro_edges finds no marker at either seam, in
-both decks, and check_antenna_strict no ratio over 220 (it first failed on
-the three nets from 201.0 to 209.3 below, with its bar at 200, and was run
-again with the 220 that ``signoff help closing`` allows for that copy). Every other project
-check passed on its
-database (``make sram-checks``), and ``make views-selftest`` built the nine
-hand-off views from it, read each back, and saw the read-back fail on each
-of its eight damaged copies.
+holds 1.8 um apart. The power goal read 68.16 mW against 67.0 mW (release
+1.3: 68.05 mW). Both stand in signoff/pending, the drc item as a fault of the
+tool, so the configuration gives SIGNOFF OPEN and release 1.4 is not signed
+off. Setup is +0.329 ns and hold +0.020 ns at worst.
+
+check_macro_edges, the kit's main and maximal decks on the seams with both
+SRAMs' own shapes, finds no marker at either seam, and check_antenna_strict
+no ratio over 220. That check first failed on the three nets from 201.0 to
+209.3 below, with its bar at 200, and was run again with the 220 that
+``signoff help closing`` allows for that copy of the deck. Every other
+project check passed on the database (``make sram-checks``), and ``make
+views-selftest`` built the nine hand-off views from it, read each back, and
+saw the read-back fail on each of its eight damaged copies.
 
 Known weaknesses of release 1.4:
 

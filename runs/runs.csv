@@ -39,4 +39,5 @@ run,commit,stage reached,outline um,BEAMS,cells,cell area mm2,utilization %,clk_
 2026-12-27-release-2-1,5ea4ba3 to 5_5_timing and 06d3df2 after it,"release 2.1: derivative with the handshake mend from synthesis, whole sign-off with --record, project checks and views (run M)",2349 x 1565,124,not recorded,not recorded,53.3,+0.064,0,+0.019,not reported by the incremental router,0,"SIGNOFF PASS baghlan_bf124, 28 checks; clock-sink stage buffered take_toggle (187 ps) and grid_data1[20] (176 ps); clk_core skew 0.599 ns at the slow corner; power 69.79 mW; divider phase passes at the fast corner with the rewrite offset taken off"
 2026-12-27-release-1-x-rebuild-n,0479628,6_final of releases 1.0 to 1.3 from an empty build folder (run N),2310 x 1540,96,not recorded,1.013 (routed),54.2,+0.323,0,+0.023,not reported by the incremental router,not run,"make final eco-final power-final handshake-final THREADS=8; the four final databases keep the MD5s of runs G and L (7b0be178, 692e92e2, 9f6471b6, f8c18990); check_macro_edges 2,076 markers and check_antenna_strict 10 markers over 220 on each"
 2026-12-27-release-1-4-trial,not committed,"ECO edit and routing on release 1.0's database, nominal extraction",2310 x 1540,96,not recorded,not recorded,not recorded,+0.282,not recorded,-0.021,not reported by the incremental router,0 (router),"a diode at each of 618 driven SRAM pins and 416 SRAM loads: fanout 14 to 16 on 8 wire buffers and 9 on SRAM clock leaves, 4 SRAM pins over 0.595 ns of slew, worst SRAM output 60.9 fF; the ECO then took one diode per net and SRAM"
+2026-12-27-release-1-4-single-stage,not committed,"ECO timing stage on release 1.4's routed database, one round (run N, first attempt)",2310 x 1540,96,not recorded,not recorded,not recorded,+0.329,0,"-0.064 (fast, before repair)",not reported by the incremental router,not run,"14 pin buffers in the slow functional session, then hold sessions read their nets without parasitics (-0.048 ns at u_cal_table A_DIN[5]) and the fast session stopped in get_property on a stale path end; the stage became two rounds on signoff's extraction"
 2026-12-27-release-1-4,7443ef2,release 1.4: SRAM seam and antenna ECO on release 1.3's database and whole sign-off with --record (run N),2310 x 1540,96,72878 (placed),1.016 (placed),54.3,+0.329,0,+0.020,not reported by the incremental router,"264 (NW.b1, signoff's stand-in)","image banks of row 3 moved 0.68 um; 524 diodes, 14 pin buffers, 4 delay cells; SIGNOFF FAIL on drc (tool) and the power goal (68.16 mW), both in signoff/pending; check_macro_edges 0, check_antenna_strict 0 over 220 and 30 that stand"

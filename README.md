@@ -26,7 +26,9 @@ of 225.4 against 200, counted with the SRAM's own wire and gates, and three
 more read 203.7 to 209.3. Release 1.4 moves the image banks of row 3 0.68 um
 south with their macro grid, gives each net that logic drives into an SRAM
 an antenna diode (524), buffers 14 SRAM pins whose slew the diodes' wires
-raised and adds 4 delay cells for hold. No other start cell moves. Run N
+raised and adds 4 delay cells for hold. No other start cell moves. Its flow
+and configuration are those of commit 7443ef2 and the project's checks those
+of commit 40fb1a2. Run N
 built it with `make sram-final THREADS=8` on release 1.3's database, in a
 build folder where `make final eco-final power-final handshake-final
 THREADS=8` had first rebuilt releases 1.0 to 1.3 from an empty folder to the
