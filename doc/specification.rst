@@ -981,7 +981,8 @@ the SRAM's own wire and gates, and a net whose driver joins it only on a
 higher layer can break the antenna rule inside the SRAM. From release 1.4
 each net that logic drives into an SRAM carries an sg13g2_antennanp for each
 SRAM that it enters, in the first row outside the halo across from the middle
-of its pins there. A net that already has the Liberty fanout limit of 8 loads
+of its pins there, or where that row is full at the nearest free site (up to
+255 um away). A net that already has the Liberty fanout limit of 8 loads
 takes none. Tied pins and clock pins take none either, since their tie cell
 or leaf buffer joins the net at Metal1. Neither do the gates that the SRAM
 outputs drive, which stand in the first row outside the halo on short nets

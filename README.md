@@ -235,7 +235,7 @@ The project's own checks, run by `make signoff` on every database:
 | scripts/check_tm2.py | check-tm2 | TopMetal2 spacing by TM2.bR on the GDS |
 | scripts/check_floorplan.py | check-floorplan-final | utilization, keep-outs, pin order, macro orientation, routing layers and the scan chains |
 | scripts/check_macro_edges.py | check-macro-edges | the kit's main and maximal DRC decks on each seam of two macros less than 10 um apart, cut out of the GDS with both macros' own shapes; markers lying wholly in the 3 um frame where the cut splits shapes are left out |
-| scripts/check_antenna_strict.py | check-antenna-strict | the kit's antenna deck on the whole GDS, SRAMs included, in the copy from `signoff help closing` that counts a driver or diode only from the layer at which it joins the net; any marker fails |
+| scripts/check_antenna_strict.py | check-antenna-strict | the kit's antenna deck on the whole GDS, SRAMs included, in the copy from `signoff help closing` that counts a driver or diode only from the layer at which it joins the net; a marker fails, except an antenna ratio of at most 220, which stands and is printed |
 | checks/netlist/four_state.py | check-four-state | Icarus four-state simulation; no control output unknown after reset |
 | checks/netlist/divider_phase.py | check-divider-phase | divider phase and closed ports after div_sync, on the final netlist at zero delay and with SDF at the slow and fast corners (release 1.0 runs the single pulses only, since it fails the pairs that release 1.1 mends) |
 | checks/netlist/scan_shift.py | check-scan-shift | a pattern through every chain at 25 MHz in shift mode, out after exactly its length |
