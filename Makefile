@@ -255,6 +255,7 @@ include flow/baghlan_bf/power.mk
 include flow/baghlan_bf/handshake.mk
 include flow/baghlan_bf/sram.mk
 include flow/baghlan_bf124/derivative.mk
+include flow/baghlan_bf124/sram.mk
 include checks/layout.mk
 include checks/pins.mk
 include checks/netlist.mk

@@ -15,7 +15,7 @@ D124_MAKE = $(MAKE) --no-print-directory DESIGN=$(D124) FLOW_DIR=$(D124_FLOW) RT
 	CTS_LEAF_SCRIPT=$(D124_FLOW)/cts_leaves.tcl CTS_REPAIR_SCRIPT=$(D124_FLOW)/cts.tcl \
 	FINAL_FROM=5_6_clock_sinks
 
-.PHONY: d124-sources d124-power-sources d124-picture d124-bench d124-handshake-probes d124-synth d124-place d124-final d124-function d124-early d124-ci-flow d124-checks signoff-124
+.PHONY: d124-sources d124-power-sources d124-picture d124-bench d124-handshake-probes d124-synth d124-place d124-final d124-function d124-early d124-ci-flow d124-checks signoff-release-2.1
 
 # Patched copies of the sources
 $(V)/rtl.key: $(wildcard rtl/*.sv) $(D124_RTL_PATCHES) FORCE
@@ -192,9 +192,9 @@ d124-checks:
 		NETLIST=$(V)/6_final.v NETLIST_CHECKS=$(D124_CHECKS) DIVIDER_ODB=$(V)/6_final.odb \
 		DIVIDER_SPEF=$(V)/6_final.spef DIVIDER_CASES=all
 
-# Build from an empty folder, then sign-off and the project's checks side by side. The checks run
-# whatever the verdict, and make fails if either failed.
-signoff-124: d124-sources
+# Release 2.1 from an empty folder, then its sign-off and the project's checks side by side. The
+# checks run whatever the verdict, and make fails if either failed. signoff-124 signs off release 2.2.
+signoff-release-2.1: d124-sources
 	$(D124_MAKE) final
 	@mkdir -p $(BUILD)/signoff
 	{ signoff run signoff/$(D124).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(D124); echo $$? > $(BUILD)/signoff/$(D124).status; } & \
@@ -204,10 +204,10 @@ signoff-124: d124-sources
 	@for run in $(D124) $(D124)-checks; do echo "$$run: exit $$(cat $(BUILD)/signoff/$$run.status)"; done
 	@exit $$(cat $(BUILD)/signoff/$(D124).status $(BUILD)/signoff/$(D124)-checks.status | sort -n | tail -1)
 
-# Hand-off views of the final database, read back and self-tested as release 1.2's are. They never
-# start the flow, so d124-final or signoff-124 must have built 6_final first. The Liberty models
-# carry the antenna and beam ports' arcs from clk_core, each compared with flat timing.
-D124_VIEWS = $(D124_MAKE) VIEWS_BUILD=$(V) VIEWS_FINAL="make d124-final" VIEWS_DIVIDED_SDC=constraints/views_divided.sdc
+# Hand-off views of release 2.2's final database, read back and self-tested as release 1.2's are.
+# They never start the flow, so d124-sram-final or signoff-124 must have built 6_final first. The
+# Liberty models carry the antenna and beam ports' arcs from clk_core, each compared with flat timing.
+D124_VIEWS = $(D124_MAKE) VIEWS_BUILD=$(R) VIEWS_FINAL="make d124-sram-final" VIEWS_DIVIDED_SDC=constraints/views_divided.sdc
 
 .PHONY: d124-views d124-views-selftest
 
