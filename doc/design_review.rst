@@ -344,12 +344,15 @@ reset, 2026-12-27").
 SRAM seam and antennas
 ----------------------
 
-Two faults of the layout of releases 1.0 to 1.3 lie where sign-off does not
-look: signoff's drc takes the kit's SRAMs as black boxes, and check_antennas
-reads their pins from the LEF. The kit's main and maximal DRC decks, run on
-the seam of each pair of SRAMs with both SRAMs' own shapes, and the stricter
-copy of the kit's antenna deck on the whole GDS showed them. Release 1.4
-mends both (run record "Release 1.4 SRAM seam and antenna ECO, 2026-12-27").
+Two faults of the layout of releases 1.0 to 1.3 and of the derivative's
+releases 2.0 and 2.1 lie where sign-off does not look: signoff's drc takes
+the kit's SRAMs as black boxes, and check_antennas reads their pins from the
+LEF. The kit's main and maximal DRC decks, run on the seam of each pair of
+SRAMs with both SRAMs' own shapes, and the stricter copy of the kit's antenna
+deck on the whole GDS showed them. Release 1.4 mends both (run record
+"Release 1.4 SRAM seam and antenna ECO, 2026-12-27"), and release 2.2 does
+the same in the derivative (run record "Release 2.2 SRAM seam and antenna ECO
+of the derivative, 2026-12-28"). The table gives release 1.4's figures.
 
 .. list-table::
    :header-rows: 1

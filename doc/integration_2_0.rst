@@ -25,6 +25,14 @@ side (the Baghlan-BF integration notes, Resets), laid out again on the same
 outline and pin order with the same flow and two additions: the scan stitching
 and a clock-sink stage (run record "Register handshake across a reset,
 2026-12-27"). Its sign-off figures are in that record and the release notes.
+
+Release 2.2 is release 2.1 with the SRAM seam and antenna ECO of release 1.4,
+made on release 2.1's final database (run record "Release 2.2 SRAM seam and
+antenna ECO of the derivative, 2026-12-28"). It moves u_image_bank0 and
+u_image_bank1 0.68 um south, so that they no longer touch the transposes of
+row 2, and gives each net that logic drives into an SRAM an antenna diode.
+Its ports, pins, outline, supply straps, clock trees and logic are release
+2.1's, and its views come from its own final database (``make d124-views``).
 The figures of 2.0 below come from run J of the run record "Release 2.0 of
 the 124-beam derivative, 2026-12-26", which is 2.0's release run, and they
 were not measured again on 2.1 unless said so. It ran
@@ -581,7 +589,9 @@ the chip's fill and density check must cover the block.
 Every macro keeps its 40 um halo free of rows and cells, and the two macros of
 each row are 70 um apart. The macros sit in the same order and orientations as
 in releases 1.x, moved with the wider west column and the taller bands. Run
-J places them exactly where run H2 did:
+J places them exactly where run H2 did, and so does release 2.1. Release 2.2
+moves u_image_bank0 and u_image_bank1 0.68 um south, to y = 671.27 to
+808.24 um:
 
 .. list-table::
    :header-rows: 1

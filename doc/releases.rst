@@ -8,7 +8,83 @@ one's final database, so rtl/, tb/ and the flow up to 6_final stay release
 fragment, its own sign-off configuration with the same locked limits and a
 frozen table, and its own targets. Releases 2.0 and 2.1, the derivative at
 124 beam slots, are laid out afresh from patched copies of the sources, with
-limits of their own. A release is named by its commit.
+limits of their own, and release 2.2 is an ECO on release 2.1's final
+database in the same way. A release is named by its commit.
+
+Release 2.2, SRAM seam and antenna ECO of the derivative
+---------------------------------------------------------
+
+Release 2.1 has the seam and antenna faults that release 1.4 mends in the
+1.x line (design review, SA-1 and SA-2). On its GDS check_macro_edges gives
+2,076 markers at y = 808.92 um and check_antenna_strict 28 markers over 220
+on three nets into SRAMs (240.2 to 270.7). Release 2.2 is the ECO
+flow/baghlan_bf124/eco_sram.tcl on release 2.1's final database
+(flow/baghlan_bf124/sram.mk, ``make d124-sram-final``) with its own sign-off
+configuration, signoff/baghlan_bf124_sram.toml, which has the derivative's
+limits, a frozen table against release 2.1 and goals set before its first
+run. Its logic is release 2.1's.
+
+The change:
+
+* The image banks of row 3 move 0.68 um south with the Metal5 straps and
+  vias of their macro grid, the most that keeps their halo free of rows, and
+  their 739 pin nets are routed again. No other start cell moves.
+* Each net that logic drives into an SRAM gets an sg13g2_antennanp for each
+  SRAM that it enters, 511 in all. The 2,282 tied pins, the 18 clock pins and
+  the 5 nets that already have 8 loads take none.
+* A stage on sign-off's slow-corner extraction buffers the 11 SRAM input
+  pins whose slew the diodes' wires pushed over the margined limit, and the
+  one driver on a setup miss whose slew passes 1.0 ns (u_gridder/_14810_, an
+  a21oi_1 on 375 um of wire). Two hold rounds follow, as in release 2.1's
+  closing stage, and add two delay cells.
+
+``make signoff-124`` now builds release 2.1, then release 2.2, and signs off
+release 2.2 beside the project's checks on its database, and ``make
+d124-views`` writes release 2.2's views. ``make signoff-release-2.1`` signs
+off release 2.1 with its own configuration. Release 2.2's flow and
+sign-off configuration are those of commit 87de4b0. Run O built it with
+``make d124-sram-final THREADS=8`` on release 2.1's database in run N's build
+folder (run M's MD5) and signed it off with ``make signoff-124 THREADS=4
+SIGNOFF_FLAGS=--record`` (final database MD5
+e1afe574a912ca527cbe24f755a3d433). 29 checks passed, equivalence with
+release 2.1's RTL, the frozen table (14 cells added besides the 515 diodes,
+none removed or resized, the two image banks moved, 1,167 nets routed again),
+routing, LVS and antennas among them, and every goal was met, power 69.88 mW
+against 71.5 mW. drc failed with 264 NW.b1 markers at y = 808.58 um, where
+signoff's stand-in for the kit's SRAMs has NWell but no diffusion or
+contacts, as in release 1.4. The item stands in signoff/pending as a fault
+of the tool, which ``signoff run signoff/baghlan_bf124_sram.toml --only
+drc`` reads as OPEN, so release 2.2 is not signed off. Setup is +0.062 ns
+and hold +0.014 ns at worst.
+
+check_macro_edges finds no marker at either seam in the main or the maximal
+deck, and check_antenna_strict no marker at all, none standing between 200
+and 220 either. Every other project check passed on the database, the
+clk_core skew at the slow corner at 0.597 ns against 0.6 ns, and ``make
+d124-views-selftest`` built, read back and self-tested its nine views (run
+record "Release 2.2 SRAM seam and antenna ECO of the derivative,
+2026-12-28").
+
+Known weaknesses of release 2.2:
+
+* signoff's drc NW.b1 markers at the 0.68 um seams stand in signoff/pending
+  as a fault of the tool, as for release 1.4, so the configuration does not
+  give SIGNOFF PASS. A seam of 1.8 um would put a row of cells inside the
+  40 um halo of the image banks or the transposes.
+* The router moved neighbors of the rerouted nets, and one gridder path lost
+  0.133 ns, which the setup buffer gave back. Only sign-off's extraction of
+  the final database shows the rest of such moves; the worst setup path is
+  +0.062 ns at the slow corner, from u_image_store/bank_data2[19] to
+  u_interpolator/sum_row[53] (+0.064 ns in release 2.1).
+* Diodes stand up to 260 um from their pins where the first row outside the
+  halo is full.
+* The ECO's two hold delay cells, at u_grid_buffer0 B_ADDR[2] and
+  u_transpose1 A_DIN[17], drive those pins on nets of their own, without a
+  diode. check_antenna_strict reads no marker on them.
+* ``make signoff-124`` has not run from an empty build folder at commit
+  87de4b0; run O's release 2.1 database is run N's rebuild, with run M's MD5.
+* The weaknesses of release 2.1 below hold, except its seam and antenna
+  faults.
 
 Release 1.4, SRAM seam and antenna ECO
 ---------------------------------------
@@ -169,11 +245,11 @@ Release 2.0 stays buildable at commit e0f0fec.
 
 Known weaknesses of releases 1.3 and 2.1:
 
-* Both have the seam and antenna faults that release 1.4 mends for the 1.x
-  line. On release 2.1's GDS check_macro_edges gives 2,076 markers at
-  y = 808.92 um and check_antenna_strict 28 markers over 220 on three nets
-  into SRAMs (240.2 to 270.7), which no release of the derivative mends yet
-  (run record "Release 1.4 SRAM seam and antenna ECO, 2026-12-27").
+* Both have the seam and antenna faults that releases 1.4 and 2.2 mend. On
+  release 2.1's GDS check_macro_edges gives 2,076 markers at y = 808.92 um
+  and check_antenna_strict 28 markers over 220 on three nets into SRAMs
+  (240.2 to 270.7) (run record "Release 1.4 SRAM seam and antenna ECO,
+  2026-12-27").
 
 * The handshake_reset assertions on the held access and the read data run
   only in the probe builds (``make handshake-probes``), since sign-off's

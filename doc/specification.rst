@@ -860,12 +860,13 @@ and 3 back to back in the middle, so the two logic bands each get
 
 Seam of rows 2 and 3. The kit's SRAMs draw NWell up to their top edge and
 Metal2 to within 0.03 um of it, so two of them must not touch there. In
-releases 1.0 to 1.3 rows 2 and 3 meet with no gap, and NWell notches and
-Metal2 shapes across the seam break NW.b (0.62 um) and M2.b (0.21 um). Release
-1.4 moves the image banks of row 3 0.68 um south, with the Metal5 straps and
-vias of their macro grid. That is the largest step that keeps their 40 um
-halo clear of the row below, whose top lies 0.69 um under the halo's edge, so
-no other cell moves.
+releases 1.0 to 1.3, and in the derivative's releases 2.0 and 2.1, rows 2 and
+3 meet with no gap, and NWell notches and Metal2 shapes across the seam break
+NW.b (0.62 um) and M2.b (0.21 um). Releases 1.4 and 2.2 move the image banks
+of row 3 0.68 um south, with the Metal5 straps and vias of their macro grid.
+That is the largest step that keeps their 40 um halo clear of the row below,
+whose top lies 0.69 um under the halo's edge on both outlines, so no other
+cell moves.
 
 West column. The column takes the core width that the rows leave, 2310.2 -
 1515.7 = 794.6 um (584 um at the first outline), and it moves with the
@@ -978,11 +979,11 @@ Antennas
 
 check_antennas reads an SRAM input from the SRAM's LEF, so it does not see
 the SRAM's own wire and gates, and a net whose driver joins it only on a
-higher layer can break the antenna rule inside the SRAM. From release 1.4
-each net that logic drives into an SRAM carries an sg13g2_antennanp for each
-SRAM that it enters, in the first row outside the halo across from the middle
-of its pins there, or where that row is full at the nearest free site (up to
-255 um away). A net that already has the Liberty fanout limit of 8 loads
+higher layer can break the antenna rule inside the SRAM. In releases 1.4
+and 2.2 each net that logic drives into an SRAM carries an sg13g2_antennanp
+for each SRAM that it enters, in the first row outside the halo across from
+the middle of its pins there, or where that row is full at the nearest free
+site (up to 255 um away in release 1.4 and 260 um in release 2.2). A net that already has the Liberty fanout limit of 8 loads
 takes none. Tied pins and clock pins take none either, since their tie cell
 or leaf buffer joins the net at Metal1. Neither do the gates that the SRAM
 outputs drive, which stand in the first row outside the halo on short nets

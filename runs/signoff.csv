@@ -31,6 +31,22 @@ baghlan_bf124,setup_slack_ns,0.063906
 baghlan_bf124,synth_cells,66979
 baghlan_bf124,timed_endpoints,42421
 baghlan_bf124,wire_length_um,3.45783e+06
+baghlan_bf124_sram,bench_beams_per_image,124
+baghlan_bf124_sram,bench_image_cycles,256
+baghlan_bf124_sram,bench_latency_cycles,840
+baghlan_bf124_sram,cell_area_um2,1.04865e+06
+baghlan_bf124_sram,core_area_um2,3.67618e+06
+baghlan_bf124_sram,die_area_um2,3.88282e+06
+baghlan_bf124_sram,excepted_endpoints,674
+baghlan_bf124_sram,exceptions,12
+baghlan_bf124_sram,hold_slack_ns,0.014416
+baghlan_bf124_sram,max_delays_ns,6.944
+baghlan_bf124_sram,period_ns,6.944
+baghlan_bf124_sram,power_mw,69.8755
+baghlan_bf124_sram,setup_slack_ns,0.061963
+baghlan_bf124_sram,synth_cells,66979
+baghlan_bf124_sram,timed_endpoints,42421
+baghlan_bf124_sram,wire_length_um,3.46189e+06
 baghlan_bf_handshake,bench_beams_per_image,96
 baghlan_bf_handshake,bench_image_cycles,256
 baghlan_bf_handshake,bench_latency_cycles,784

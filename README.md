@@ -8,12 +8,12 @@ bilinear interpolation, giving 8+8-bit beams. It runs on a 144 MHz core clock
 with on-block divide-by-2 and divide-by-4 clocks for its antenna and beam
 ports and an asynchronous 25 MHz register port, and it is signed off flat as
 one level, `baghlan_bf`, with ten kit SRAMs. Releases 1.x carry 96 beam
-slots. Releases 2.0 and 2.1, the derivative at 124 beam slots (level
+slots. Releases 2.0 to 2.2, the derivative at 124 beam slots (level
 `baghlan_bf124`), have their own outline and are signed off beside them.
 
 ![Routed layout of release 1.4, core 2310 x 1540 um](runs/routed_release_1_4.png)
 
-![Routed layout of release 2.1, core 2349 x 1565 um](runs/routed_release_2_1.png)
+![Routed layout of release 2.2, core 2349 x 1565 um](runs/routed_release_2_2.png)
 
 ## Status
 
@@ -58,6 +58,31 @@ registers and Resets). Its power goal (68.05 mW against 67.0 mW) stands in
 signoff/pending. Releases 1.0 to 1.3 keep the seam and antenna faults, which
 stand in signoff/pending under the project's two checks.
 
+Release 2.2 is the hand-off of the derivative at 124 beam slots,
+baghlan_bf124: the ECO of release 1.4 on release 2.1's final database. It
+moves the derivative's image banks of row 3 0.68 um south with their macro
+grid, gives each net that logic drives into an SRAM an antenna diode (511),
+buffers 11 SRAM pins whose slew the diodes' wires raised and one slow driver
+on a setup miss, and adds 2 delay cells for hold. No other start cell moves.
+Its flow and configuration are those of commit 87de4b0. Run O built it with
+`make d124-sram-final THREADS=8` on release 2.1's database in run N's build
+folder and signed it off with `make signoff-124 THREADS=4
+SIGNOFF_FLAGS=--record` (run record "Release 2.2 SRAM seam and antenna ECO
+of the derivative, 2026-12-28"). On its final database (MD5
+e1afe574a912ca527cbe24f755a3d433) the recorded `signoff run
+signoff/baghlan_bf124_sram.toml` passed 29 checks, equivalence with release
+2.1's RTL, the frozen table against release 2.1, LVS and the router's
+checker among them, met every goal (power 69.88 mW against 71.5 mW), and
+failed drc with 264 NW.b1 markers at the seams. That is release 1.4's fault
+of the tool: signoff's stand-in for each kit SRAM has no diffusion or
+contacts, so the two SRAMs' NWells, both VDD, read as two nets. It stands in
+signoff/pending, where `signoff run ... --only drc` reads it as OPEN, so
+release 2.2 is not signed off. On the same database check_macro_edges finds
+no marker at either seam, check_antenna_strict none at all, and every other
+project check passed, the clk_core skew at 0.597 ns against 0.6 ns among
+them. `make d124-views-selftest` built, read back and self-tested its nine
+views.
+
 Release 2.1 is the derivative at 124 beam slots, baghlan_bf124, with the
 same change, laid out again from its sources on its own outline, 2400.00 by
 1617.84 um of die (3.883 mm2, the outline in its locked limits). Release
@@ -75,8 +100,8 @@ built, read back and self-tested its nine views. On the same database
 checks. Its floorplan has the same seam of rows 2 and 3 as releases 1.0 to
 1.3. On its GDS, rebuilt to run M's MD5 in run N's build folder,
 check_macro_edges gives 2,076 markers and check_antenna_strict 28 markers
-over 220 on three nets into SRAMs (up to 270.7). Release 2.1 has no mend for
-them yet, and both stand in signoff/pending.
+over 220 on three nets into SRAMs (up to 270.7). Release 2.2 mends both, and
+for release 2.1 they stand in signoff/pending.
 
 The release notes, [doc/releases.rst](doc/releases.rst), give each release's
 change, commit, run and known weaknesses, and the derivative's.
@@ -112,29 +137,33 @@ L's MD5, with `make sram-checks` on the same database.
 | utilization | 52% at about 1.5:1 | 54.2% | 54.3% |
 | four-state reset, scan shift, divider phase, TopMetal2 | pass | pass; 8 chains, 6,434 flops, 3 lockup latches; 10 pulses and 16 pairs at zero delay and with slow and fast SDF; 0 shapes | the same; worst clock pin slew 118 ps (typical) |
 
-Release 2.1 beside release 2.0, each from its run. Release 2.1's figures are
-run M's: `make d124-final THREADS=8` in a clean clone, its stages up to
+Release 2.2 beside its start, release 2.1. Release 2.1's figures are run
+M's: `make d124-final THREADS=8` in a clean clone, its stages up to
 5_5_timing at commit 5ea4ba3, then `make signoff-124 THREADS=8
-SIGNOFF_FLAGS=--record` at commit 06d3df2, whose stage keys up to 5_5_timing
-are 5ea4ba3's, for the clock-sink stage, 6_final, sign-off and the project's
-checks.
+SIGNOFF_FLAGS=--record` at commit 06d3df2 (its target is now `make
+signoff-release-2.1`), with the two layout checks from run N's rebuild of the
+same database. Release 2.2's are run O's: `make d124-sram-final THREADS=8`
+and `make signoff-124 THREADS=4 SIGNOFF_FLAGS=--record` at commit 87de4b0.
 
-| target | specification or goal | release 2.0, run J2 | release 2.1, run M |
+| target | specification or goal | release 2.1, run M | release 2.2, run O |
 |---|---|---|---|
-| image time, latency, beams per image | at most 256, at most 900, at least 124 | 256.00, 838, 124 (BEAMS = 124) | 256.00, 840, 124 |
-| bench, mutants, coverage | all pass; 26 of 30 and 14 of 20; 90% | 17 of 17, gate simulation 24 of 24; 28 of 30 and 20 of 20; 99.8% and 99.1% | 17 of 17, gate simulation 24 of 24, handshake_reset and its probe build pass; 28 of 30 and 20 of 20; 99.8% and 99.1% |
-| outline | die area at most 3.883 mm2 (locked); 52% at about 1.5:1 | core 2349.12 x 1564.92 um, 53.0% routed | the same outline, 53.3% routed |
-| setup and hold, every mode and corner | met | +0.081 ns (func, slow), +0.010 ns (fast, both modes) | +0.064 ns (func, slow), +0.019 ns (fast, both modes) |
-| power, workload, typical corner | goal at most 71.5 mW | 67.62 mW, 16.80 mW in the clock | 69.79 mW, 17.22 mW in the clock (the workload's window is shorter, as for release 1.3) |
-| insertion delay from the port | at most 3.0 ns | 2.802 ns (clk_core, func, slow); 2.692 ns in shift mode | 2.777 ns; 2.666 ns in shift mode |
-| skew within a domain | at most 0.6 ns | 0.522 / 0.327 / 0.256 ns (clk_core, slow / typical / fast) | 0.599 / 0.418 / 0.331 ns, others at most 0.211 ns |
-| spread of the four trees' means in shift mode | none set | 0.210 / 0.037 / 0.032 ns | 0.260 / 0.073 / 0.026 ns |
-| crossings between clk_core and the divided clocks | met, no multicycle | worst setup +2.079 ns (clk_core to clk_quarter, slow), worst hold +0.116 ns (half tree to core tree, shift, fast) | worst setup +1.641 ns (clk_core to clk_quarter, slow), worst hold +0.086 ns (half tree to core tree, shift, fast) |
-| routing, antennas, DRC, LVS, static drop | clean; 3% per rail | clean, DRC with the extra rules (density not checked); VDD 0.19%, VSS 0.15% | router checker 0, antennas 0, DRC 0 with the extra rules (density not checked), LVS clean; VDD 0.16%, VSS 0.16% |
-| four-state reset, scan shift, TopMetal2 | pass | pass; 8 chains, 6,878 flops, 3 lockup latches; 0 TopMetal2 shapes | pass; 8 chains, 6,882 flops, 3 lockup latches; 0 TopMetal2 shapes |
-| divider phase, zero delay and SDF at the slow and fast corners | pass | every case passed; the check failed its clock-delay comparison at the fast corner (0.051 ns against 0.050 ns) | pass, with the check's rewrite offset taken off |
-| hand-off views, read back and self-tested | built and read back | 9 views built, read back and self-tested | 9 views built, read back and self-tested (`make d124-views-selftest`) |
-| DRC across the SRAM seams, antennas with the SRAMs' own wire (the project's two checks, run N on run M's database) | clean; no ratio over 220 | not run | 2,076 markers; 28 markers over 220 on three nets, listed in signoff/pending |
+| image time, latency, beams per image | at most 256, at most 900, at least 124 | 256.00, 840, 124 (BEAMS = 124) | 256.00, 840, 124 |
+| bench, mutants, coverage | all pass; 26 of 30 and 14 of 20; 90% | 17 of 17, gate simulation 24 of 24, handshake_reset and its probe build pass; 28 of 30 and 20 of 20; 99.8% and 99.1% | 17 of 17, gate simulation 24 of 24; 28 of 30 and 20 of 20; 99.8% and 99.1% |
+| equivalence, frozen against the start | pass; no cell moved | pass | pass, against release 2.1's RTL; 14 cells added besides the 515 diodes, 0 removed, 0 resized, 2 moved (the image banks), 1,167 nets routed again (goals 570, 0, -, 2, 2,000) |
+| outline | die area at most 3.883 mm2 (locked); 52% at about 1.5:1 | core 2349.12 x 1564.92 um, 53.3% routed | the same outline |
+| setup and hold, every mode and corner | met | +0.064 ns (func, slow), +0.019 ns (fast, both modes) | +0.062 ns (func, slow), +0.014 ns (fast, both modes) |
+| power, workload, typical corner | goal at most 71.5 mW | 69.79 mW, 17.22 mW in the clock | 69.88 mW, 17.24 mW in the clock |
+| insertion delay from the port | at most 3.0 ns | 2.777 ns (clk_core, func, slow); 2.666 ns in shift mode | 2.775 ns; 2.664 ns in shift mode |
+| skew within a domain | at most 0.6 ns | 0.599 / 0.418 / 0.331 ns (clk_core, slow / typical / fast), others at most 0.211 ns | 0.597 / 0.417 / 0.330 ns, others at most 0.211 ns |
+| spread of the four trees' means in shift mode | none set | 0.260 / 0.073 / 0.026 ns | 0.259 / 0.071 / 0.025 ns |
+| crossings between clk_core and the divided clocks | met, no multicycle | worst setup +1.641 ns (clk_core to clk_quarter, slow), worst hold +0.044 ns (clk_half to clk_core, func, fast), from run O's crossing report on run N's rebuild | worst setup +1.657 ns (clk_core to clk_quarter, slow), worst hold +0.044 ns (clk_half to clk_core, func, fast) |
+| routing, antennas, LVS, static drop | clean; 3% per rail | router checker 0, antennas 0, LVS clean; VDD 0.16%, VSS 0.16% | the same; VDD 0.16%, VSS 0.16% |
+| signoff's drc | clean | 0, with the extra rules (density not checked) | 264 NW.b1 markers at the seams, signoff's stand-in for the SRAMs (listed in signoff/pending as a fault of the tool); otherwise clean |
+| DRC across the SRAM seams (check_macro_edges) | clean | 2,076 markers (run N's rebuild), listed in signoff/pending | 0, main and maximal decks |
+| antennas with the SRAMs' own wire (check_antenna_strict) | no ratio over 220 | 28 markers over 220 on three nets (up to 270.7), 18 that stand (run N's rebuild), listed in signoff/pending | none, and none that stand |
+| four-state reset, scan shift, TopMetal2 | pass | pass; 8 chains, 6,882 flops, 3 lockup latches; 0 TopMetal2 shapes | the same |
+| divider phase, zero delay and SDF at the slow and fast corners | pass | pass, with the check's rewrite offset taken off | pass |
+| hand-off views, read back and self-tested | built and read back | 9 views built, read back and self-tested (`make d124-views-selftest`) | the same, from release 2.2's database |
 
 The records behind these figures are in [runs/](runs/): the table of runs in
 runs/runs.csv, every configuration's sign-off figures in runs/signoff.csv,
@@ -147,18 +176,19 @@ table, the integration notes, the reference model and its vectors, the RTL,
 the bench, constraints for both modes, the flow from RTL to GDS with its ECO
 on the routed database, release 1.1's resynchronization ECO, release 1.2's
 power ECO, release 1.3's register handshake ECO, release 1.4's SRAM seam and
-antenna ECO, release 2.1, the hand-off views, the hand-written pin order,
-and the project's own checks.
+antenna ECO, release 2.1, release 2.2's SRAM seam and antenna ECO of the
+derivative, the hand-off views, the hand-written pin order, and the project's
+own checks.
 
 Open, each in signoff/pending with its figure and cause (see Status): the
-power goal of releases 1.3 and 1.4, signoff's NW.b1 markers at release 1.4's
-seams (a fault of the tool), the seam and antenna faults of releases 1.0 to
-1.3, which are frozen, and the same seam in release 2.1, which has no mend
-yet. Releases 1.0 to 1.2 and 2.0 also
-carry the register handshake fault. Release 2.0's flow and configuration are
-those of commit e0f0fec, which rebuilds it; main now builds release 2.1 with
-`make signoff-124`. The known weaknesses of every release are listed in the
-release notes.
+power goal of releases 1.3 and 1.4, signoff's NW.b1 markers at the seams of
+releases 1.4 and 2.2 (a fault of the tool), the seam and antenna faults of
+releases 1.0 to 1.3, which are frozen, and the same faults in release 2.1,
+which release 2.2 mends. Releases 1.0 to 1.2 and 2.0 also carry the register
+handshake fault. Release 2.0's flow and configuration are those of commit
+e0f0fec, which rebuilds it; main builds releases 2.1 and 2.2, and `make
+signoff-124` signs off release 2.2. The known weaknesses of every release
+are listed in the release notes.
 
 ## Tools
 
@@ -167,8 +197,9 @@ PASS signs a release off, from `signoff run signoff/baghlan_bf.toml` for
 release 1.0, `signoff/baghlan_bf_resync.toml` for release 1.1,
 `signoff/baghlan_bf_power.toml` for release 1.2,
 `signoff/baghlan_bf_handshake.toml` for release 1.3,
-`signoff/baghlan_bf_sram.toml` for release 1.4 and
-`signoff/baghlan_bf124.toml` for the derivative. Its drc check takes the
+`signoff/baghlan_bf_sram.toml` for release 1.4,
+`signoff/baghlan_bf124.toml` for release 2.1 and
+`signoff/baghlan_bf124_sram.toml` for release 2.2. Its drc check takes the
 kit's SRAMs as black boxes and its antenna check reads their pins from the
 LEF, so the project's check_macro_edges and check_antenna_strict (below) run
 the kit's decks where the SRAMs' own shapes count. It also uses Yosys (with
@@ -198,8 +229,8 @@ signoff/baghlan_bf124.toml --only lock,design,bench` (`make d124-bench`),
 the bench's runs with the probes (`make d124-handshake-probes`), its flow through detailed placement with the same timing, floorplan and
 chain checks (`make d124-ci-flow`) and `signoff run --early` on its placed
 database (`make d124-early`).
-From a clean clone of commit 7443ef2 with an empty HOME, `.ci/run` passed in
-17.2 minutes at four threads each, beside release 1.4's sign-off and checks.
+From a clean clone of commit 87de4b0 with an empty HOME, `.ci/run` passed in
+23.4 minutes at four threads each, beside a rebuild of the derivative.
 
 Each release builds on the one before:
 
@@ -212,8 +243,10 @@ Each release builds on the one before:
 | `make sram-final` | release 1.4: the image banks of row 3 moved 0.68 um south and diodes on the SRAM input nets, on release 1.3's database, routing, then two timing rounds on sign-off's parasitics (flow/baghlan_bf/sram.mk) | build/baghlan_bf_sram |
 | `make signoff` | all five, `signoff run` on each configuration while the next release is built, then the project's checks on all five databases side by side; fails if any of them failed | build/signoff |
 | `make views` | the hand-off views from release 1.4's database, each read back (`VIEWS_BUILD=build/baghlan_bf_handshake` for release 1.3's) | build/baghlan_bf_sram/views |
-| `make signoff-124` | release 2.1 from an empty build folder to GDS, then `signoff run signoff/baghlan_bf124.toml` and the project's checks on its database side by side; fails if either failed | build/baghlan_bf124, build/signoff, build/checks_124 |
-| `make d124-views` | release 2.1's hand-off views from its final database, each read back, its Liberty models with arcs for the antenna and beam ports; `make d124-views-selftest` damages each and expects its read-back to fail | build/baghlan_bf124/views |
+| `make d124-final` | release 2.1, the derivative at 124 beam slots: eco/ patches on a copy of the sources, then the flow from synthesis to GDS on its own outline (flow/baghlan_bf124/derivative.mk) | build/baghlan_bf124 |
+| `make d124-sram-final` | release 2.2: release 2.1, then the image banks of row 3 moved 0.68 um south and diodes on the SRAM input nets, on release 2.1's database, routing, a setup and pin-slew stage and hold rounds on sign-off's parasitics (flow/baghlan_bf124/sram.mk) | build/baghlan_bf124_sram |
+| `make signoff-124` | release 2.2 from an empty build folder to GDS, then `signoff run signoff/baghlan_bf124_sram.toml` and the project's checks on its database side by side; fails if either failed (`make signoff-release-2.1` does the same for release 2.1 with its own configuration) | build/baghlan_bf124, build/baghlan_bf124_sram, build/signoff, build/checks_124_sram |
+| `make d124-views` | release 2.2's hand-off views from its final database, each read back, its Liberty models with arcs for the antenna and beam ports; `make d124-views-selftest` damages each and expects its read-back to fail | build/baghlan_bf124_sram/views |
 | `make power-breakdown` | power by group, unit and cell, and the slack of the cells that have a smaller size, from a sign-off run's workload activity (`BREAKDOWN_OF=baghlan_bf_power` for release 1.2) | build/baghlan_bf_resync/breakdown |
 
 `SIGNOFF_FLAGS=--record` records the configurations' figures in
