@@ -1052,10 +1052,11 @@ south, so that they no longer touch the transposes of row 2.
 Views
 -----
 
-``make views`` writes release 1.2's hand-off views into
-build/baghlan_bf_power/views/ from the final database and GDS of the power
+``make views`` writes release 1.4's hand-off views into
+build/baghlan_bf_sram/views/ from the final database and GDS of the SRAM
 ECO, and reads each one back. ``make d124-views`` does the same for the
-derivative, from its own final database into build/baghlan_bf124/views/.
+derivative, from release 2.2's final database into
+build/baghlan_bf124_sram/views/.
 Neither starts the flow. ``make views-selftest`` and ``make
 d124-views-selftest`` then damage a copy of each view and expect every
 read-back to fail on it. Nothing is committed, so the views must be built

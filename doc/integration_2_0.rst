@@ -644,9 +644,10 @@ moves u_image_bank0 and u_image_bank1 0.68 um south, to y = 671.27 to
 Views
 -----
 
-The hand-off views of 2.0 are built by ``make d124-views`` from the release
-database and GDS into build/baghlan_bf124/views/, in the same set as release
-1.2's, and each is read back. ``make d124-views-selftest`` then damages a copy
+The hand-off views of 2.0 were built by ``make d124-views`` from the release
+database and GDS, in the same set as release 1.2's, and each is read back.
+That target now builds release 2.2's views into
+build/baghlan_bf124_sram/views/. ``make d124-views-selftest`` then damages a copy
 of each view and expects every read-back to fail on it. The Baghlan-BF
 integration notes, section Views, describe what the views hold, how they are
 read back and what they leave out, and all of it applies to 2.0.
