@@ -82,7 +82,10 @@ Known weaknesses of release 2.2:
   u_transpose1 A_DIN[17], drive those pins on nets of their own, without a
   diode. check_antenna_strict reads no marker on them.
 * ``make signoff-124`` has not run from an empty build folder at commit
-  87de4b0; run O's release 2.1 database is run N's rebuild, with run M's MD5.
+  87de4b0. ``make d124-sram-final THREADS=8`` in a clean clone of that
+  commit rebuilt release 2.1 to run M's MD5 and release 2.2 to run O's
+  database MD5, with a GDS that differs from run O's only in the date fields
+  of its library and structure headers. Sign-off ran on run O's database.
 * The weaknesses of release 2.1 below hold, except its seam and antenna
   faults.
 

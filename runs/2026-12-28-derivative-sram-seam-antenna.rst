@@ -154,6 +154,12 @@ simulation at zero delay and with slow and fast SDF among them, and ``make
 d124-views-selftest`` built its nine views, read each back and saw each
 read-back fail on its damaged copy.
 
-Not done here: ``make signoff-124`` was not run from an empty build folder
-or a clean clone. Release 2.1's database came from run N's rebuild, whose MD5
-equals run M's, and release 2.2's stages ran on it in the same folder.
+Rebuild. ``make d124-sram-final THREADS=8`` in a clean clone of commit
+87de4b0, from an empty build folder, took 3 hours beside the sign-off and CI
+runs. It rebuilt release 2.1 to run M's database MD5 (76372d33) and release
+2.2 to run O's (e1afe574). Its GDS has run O's size and the same records,
+and differs only in the date fields of the library and structure headers
+(compared record by record with those fields left out).
+
+Not done here: ``make signoff-124`` was not run from an empty build folder,
+so sign-off and the project's checks ran on run O's database only.
