@@ -43,3 +43,4 @@ run,commit,stage reached,outline um,BEAMS,cells,cell area mm2,utilization %,clk_
 2026-12-27-release-1-4,7443ef2,release 1.4: SRAM seam and antenna ECO on release 1.3's database and whole sign-off with --record (run N),2310 x 1540,96,72878 (placed),1.016 (placed),54.3,+0.329,0,+0.020,not reported by the incremental router,"264 (NW.b1, signoff's stand-in)","image banks of row 3 moved 0.68 um; 524 diodes, 14 pin buffers, 4 delay cells; SIGNOFF FAIL on drc (tool) and the power goal (68.16 mW), both in signoff/pending; check_macro_edges 0, check_antenna_strict 0 over 220 and 30 that stand"
 2026-12-28-release-2-2-trial,not committed,"ECO edit, routing and SRAM pin buffers on release 2.1's database, sign-off's slow extraction of the routed edit",2349 x 1565,124,not recorded,not recorded,not recorded,-0.064,-0.148,not recorded,not reported by the incremental router,0 (router),"the router moved neighbors of the rerouted nets: paths through u_gridder/_14810_ (a21oi_1 on 375 um) went from +0.069 to -0.064 ns; stopped at the start of the hold rounds, and the electrical stage now buffers a driver over 1.0 ns of slew on a setup miss"
 2026-12-28-release-2-2,87de4b0,release 2.2: SRAM seam and antenna ECO on release 2.1's database and whole sign-off with --record (run O),2349 x 1565,124,not recorded,1.049 (routed),53.4,+0.062,0,+0.014,not reported by the incremental router,"264 (NW.b1, signoff's stand-in)","image banks of row 3 moved 0.68 um; 511 diodes, 11 pin buffers, 1 setup buffer, 2 delay cells; SIGNOFF FAIL on drc alone, OPEN with its row in signoff/pending (a fault of the tool); goals met, power 69.88 mW; check_macro_edges 0, check_antenna_strict 0; clk_core skew 0.597 ns"
+2026-12-28-release-2-2-rebuild,87de4b0,"make d124-sram-final THREADS=8 in a clean clone from an empty build folder",2349 x 1565,124,not recorded,not recorded,not recorded,not measured,not measured,not measured,not reported by the incremental router,not run,"release 2.1 to run M's MD5 76372d33, release 2.2 to run O's database MD5 e1afe574; GDS the same records as run O's but for the header date fields"
