@@ -59,7 +59,7 @@ signoff/pending. Releases 1.0 to 1.3 keep the seam and antenna faults, which
 stand in signoff/pending under the project's two checks.
 
 Release 2.2 is the hand-off of the derivative at 124 beam slots,
-baghlan_bf124: the ECO of release 1.4 on release 2.1's final database. It
+baghlan_bf124: release 1.4's ECO, made on release 2.1's final database. It
 moves the derivative's image banks of row 3 0.68 um south with their macro
 grid, gives each net that logic drives into an SRAM an antenna diode (511),
 buffers 11 SRAM pins whose slew the diodes' wires raised and one slow driver
@@ -81,7 +81,9 @@ release 2.2 is not signed off. On the same database check_macro_edges finds
 no marker at either seam, check_antenna_strict none at all, and every other
 project check passed, the clk_core skew at 0.597 ns against 0.6 ns among
 them. `make d124-views-selftest` built, read back and self-tested its nine
-views.
+views. `make d124-sram-final THREADS=8` in a clean clone of commit 87de4b0
+then rebuilt releases 2.1 and 2.2 from an empty build folder to the same
+database MD5s.
 
 Release 2.1 is the derivative at 124 beam slots, baghlan_bf124, with the
 same change, laid out again from its sources on its own outline, 2400.00 by
